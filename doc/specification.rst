@@ -1,0 +1,600 @@
+==============================
+Danderyd-NPML Specification
+==============================
+
+1  Design
+=========
+
+Danderyd-NPML is the noise-predictor and target adaptation engine of the disk
+read channel. It keeps the detector's data-dependent noise model and its
+partial-response target matched to the head and the media. The block is one
+flat hard macro in ASAP7, top module ``npml``, clocked at 1.0 GHz. The SoC
+carries two read channels, so the macro is placed twice with the same GDS, in
+orientation R0 or MX so that its west edge stays west.
+
+Equalized samples arrive on the west edge, four per cycle, and the detector's
+decisions for the same samples follow a fixed number of cycles later. The
+samples wait in the history buffer until their decisions arrive. Four error
+lanes rebuild the ideal samples from a monic four-tap target, form the errors,
+whiten them with the three-tap noise predictor of each sample's condition and
+derive sign-error LMS updates. A merge stage adds the updates of lanes that hit
+the same condition, and the coefficient register file applies them with
+saturation. Each row that is written is sent to the detector's branch-metric
+units on the east update bus. A context store of four SRAMs saves and restores
+whole coefficient sets for 32 head and zone contexts. Firmware controls the
+block over APB3.
+
+Every sample adapts the model, so the block adapts 4 samples per cycle, or
+4 GS/s. The RTL is bit-exact against the cycle-based reference model
+(``model/npml_model.sv``), which reproduces the loop delays of section 3 cycle
+for cycle.
+
+The number of conditions is the parameter ``CONDITIONS`` of ``npml``, legal
+from 8 to 16 and 16 by default. It is set once, after the first synthesis, to
+the value that comes nearest 50,000 placed cells.
+
+
+2  Arithmetic
+=============
+
+2.1  Formats
+------------
+
+All quantities are two's complement. The table below gives the width and the
+number of fraction bits of each.
+
+=====================  ==========  ==============  ==========================================
+Quantity               Bits        Fraction bits   Notes
+=====================  ==========  ==============  ==========================================
+sample ``y``           8           5               lane j of ``smp_data`` is sample 4t + j
+decided bit ``b``      1                           symbol ``a = 2b - 1``
+target ``g0``                                      1.0, not stored
+target ``g1..g3``      20          18              reset 0
+ideal sample ``x``     wide        18
+error ``e``            12          8               rounded half up, saturated
+taps ``p1..p3``        20          18              reset 0
+bias                   20          18              reset 0
+MAE                    20          18              range 0 to 2^19 - 1, reset 0
+whitened error ``w``   10          6               rounded half up, saturated
+update bus fields      10          8               rounded half up, saturated
+=====================  ==========  ==============  ==========================================
+
+In the formulas below ``>>>`` is an arithmetic right shift (a floor),
+``satN`` clips to the N-bit two's complement range, and ``sgn(v)`` is +1 for
+v >= 0 and -1 otherwise. Products and sums are exact until the stated rounding.
+
+2.2  Conditions
+---------------
+
+The condition of sample k is ``map[idx]``, where
+``idx = {b_k, b_(k-1), b_(k-2), b_(k-3)}`` with ``b_k`` as the most significant
+bit. The map has 16 entries of 4 bits, written over APB. Its reset value is
+``map[i] = i`` when ``CONDITIONS`` is 16 and ``map[i] = i >> 1`` (the three most
+recent bits) otherwise, so no reset entry points past the last row.
+
+2.3  Error and whitened error
+-----------------------------
+
+The ideal sample and the error of sample k are::
+
+    x    = a_k * 2^18 + g1 * a_(k-1) + g2 * a_(k-2) + g3 * a_(k-3)
+    diff = y_k * 2^13 - x
+    e_k  = sat12((diff + 2^9) >>> 10)
+
+The whitened error uses the row of the sample's condition as the lane read it::
+
+    acc = e_k * 2^18 - (p1 * e_(k-1) + p2 * e_(k-2) + p3 * e_(k-3)) - bias * 2^8
+    w_k = sat10((acc + 2^19) >>> 20)
+
+The signs ``sgn(e_k)`` and ``sgn(w_k)`` are taken of the rounded, saturated
+values.
+
+2.4  Updates
+------------
+
+The updates follow the sign-error weight update of an adaptive CCSDS-123
+predictor, in which each weight moves by a step of a power of two set by an
+exponent and is clipped to its register range (SHyLoC 2.0: A Versatile
+Hardware Solution for On-Board Data and Hyperspectral Image Compression on
+Future Space Missions, section II-B, and OpenCompact User Guide, section 2.2).
+Here the step is rounded and then given its sign, so rising and falling steps
+are equal and a row at its optimum does not drift. For a magnitude m >= 0 and an
+exponent mu::
+
+    R(m, mu) = (m + 2^(mu-1)) >> mu     for mu >= 1
+    R(m, 0)  = m
+
+Each lane derives the deltas below from sample k, its condition's row as read
+and the exponents in force::
+
+    dp_i   = sgn(w_k) * sgn(e_(k-i)) * R(|e_(k-i)| * 2^10, mu_tap)      i = 1..3
+    dbias  = sgn(w_k) * R(2^18, mu_bias)
+    d      = |w_k| * 2^12 - mae_read
+    dmae   = sgn(d) * R(|d|, mu_mae)
+    dg_i   = sgn(e_k) * a_(k-i) * R(2^18, mu_target)                    i = 1..3
+
+Here ``mae_read`` is the MAE value that the lane read with the row (section 3).
+The exponents are limited to the ranges below. A write outside them is refused
+and changes nothing.
+
+============  =======  =============================================================
+Exponent      Range    Reason for the bound
+============  =======  =============================================================
+mu_tap        0..21    ``|e| * 2^10`` is at most 2^21, so larger values give no step
+mu_bias       0..18    the step ``2^(18 - mu)`` stops halving beyond 18
+mu_target     0..18    as for the bias
+mu_mae        5..18    loop stability of the MAE (section 11.4)
+============  =======  =============================================================
+
+2.5  Merge and saturation
+-------------------------
+
+For each distinct condition among the four lanes of a group, the merge adds the
+deltas of all lanes with that condition at full width. The row then takes
+``sat(old + sum)`` once, where ``old`` is the row's value at the write edge.
+Taps and bias saturate to [-2^19, 2^19 - 1] and the MAE to [0, 2^19 - 1]. The
+target takes ``g_i = sat20(g_i + dg_i of lane 0 + ... + dg_i of lane 3)``.
+
+A field whose enable is off gets no change and is not written. A row is written
+when at least one of its three field enables (taps, bias, MAE) is on, and the
+target when its own enable is on. The master enable ``ADAPT_EN`` suppresses all
+of these writes.
+
+2.6  Update bus rounding
+------------------------
+
+Each 20-bit field v shown on the update bus, taps, bias, MAE and target alike,
+is ``sat10((v + 2^9) >>> 10)``.
+
+
+3  Pipeline
+===========
+
+A decision group registered from the ports at edge E0 passes the stages below,
+where stage Sn lies between edges E(n-1) and En.
+
+=======  ========================================================================
+Stage    Work
+=======  ========================================================================
+S1       condition map, sample group from the history buffer, ideal samples
+S2       errors ``e_k`` and their signs, four lane reads of the register file
+S3, S4   twelve products ``p_i * e_(k-i)`` (20 by 12 bits) in carry-save form, then summed
+S5       whitened error, rounded and saturated
+S6       tap, bias, MAE and target deltas
+S7       merge of lanes that share a condition
+S8       saturating update of each addressed row and of the target
+S9       east reads of the written rows, rounding, update bus registers
+=======  ========================================================================
+
+A stored quantity read in stage Sn sees the writes made up to edge E(n-1). The
+read and write stages are named constants, with the same names and values in
+this specification, the reference model and the RTL. They are listed below with
+the loop delays that follow from them.
+
+=====================  =====  =====================================================
+Constant               Value  Meaning
+=====================  =====  =====================================================
+``READ_TARGET_STAGE``  1      target read in S1, sees writes up to E0
+``READ_ROW_STAGE``     2      rows read in S2, see writes up to E1
+``WRITE_STAGE``        8      rows and target written at E8
+``EAST_STAGE``         9      update bus registers load at E9 with the rows as of E8
+=====================  =====  =====================================================
+
+A row written by the group of edge G is seen by the groups registered at
+G + 7 and later (``WRITE_STAGE - READ_ROW_STAGE + 1``). A target write is seen
+by the groups registered at G + 8 and later
+(``WRITE_STAGE - READ_TARGET_STAGE + 1``). No other forwarding exists. The
+write itself adds the merged deltas to the row's value at E8, which already
+holds the writes of the six groups that were in flight. A spare cycle spent
+before RTL freeze moves these constants together, and the same testbench is run
+again at the new values.
+
+The enables are applied at the write edge. A row or the target is written at E8
+only if ``ADAPT_EN`` and the field's enable are set at that edge. The step
+exponents are applied in S6, so a group uses the STEP register as it stands
+after its edge E5. The condition map is applied in S1, after edge E0.
+
+Lane j handles sample k = 4t + j of the group. Its history, ``b_(k-1..k-3)``
+and ``e_(k-1..k-3)``, comes from lanes j-1 to j-3 of the same group and, for
+indices below lane 0, from the last processed group. The history is kept across
+cycles without ``dec_valid`` and across dropped groups, and is advanced by
+every processed group whether or not its writes are enabled. A ``clk`` reset
+clears it to zero.
+
+
+4  History Buffer and Pairing
+=============================
+
+The history buffer is a ``fakeregfile_128x64`` (1R1W) holding two sample
+groups per word, 256 cycles in all. Samples and decisions are paired by
+position, not by order, so pairing needs no state shared with the equalizer or
+the detector.
+
+A free-running slot counter counts ``clk`` edges from reset release modulo 256.
+Edge 0 is the first edge at which the synchronized reset is inactive. The
+sample group registered at edge n is stored in slot n mod 256, and the slot's
+valid bit, one of a line of 256 flip-flops beside the macro, takes ``smp_valid``
+at that edge, 1 or 0.
+
+The decision group registered at edge t pairs with slot (t - D) mod 256, where
+D is ``DECISION_DELAY``, the fixed latency of the detector, programmable from 4
+to 250. The read is issued one cycle ahead, so the samples are ready in S1. If
+the slot's valid bit is set, the group is processed and enters S1. Otherwise it
+is dropped and changes nothing. A drop at t >= D is an alignment error, which
+sets ``ALIGN_ERR`` and increments ``ALIGN_COUNT``. A drop in the first D edges
+after reset release is silent, because those slots predate the reset.
+
+A reset of this block, or of the equalizer or detector alone, therefore costs
+at most D cycles of adaptation and never shifts the pairing.
+
+
+5  Coefficient File and Update Bus
+==================================
+
+The coefficient register file is built from standard cells and holds
+``CONDITIONS`` rows of 100 bits (three taps, bias and MAE). It has four lane
+read ports, four write ports with one saturating adder per field, four east
+read ports for the update bus and one maintenance port for reads and writes
+from APB and the context store.
+
+Write port s belongs to lane s and to update bus slot s. A merged row is written
+through the port of the lowest-numbered lane that carries its condition, and
+that slot alone is valid for it. For lanes on conditions 5, 5, 7 and 5, slot 0
+carries row 5 with the sum of lanes 0, 1 and 3, slot 2 carries row 7, and slots
+1 and 3 are invalid. A row written by the LMS update at E8 is sent even when its
+value did not change.
+
+The update bus registers load at E9 with the written rows as of E8, rounded as
+in section 2.6. A slot is valid in the cycle after E9 and carries the
+condition index, the three taps, the bias and the MAE. An invalid slot carries
+all zeros. ``upd_target`` is loaded at each edge with the target as of the
+previous edge. Maintenance writes, context loads and the refresh command also
+send rows on the bus (section 6 and the Danderyd-NPML Interface, section 7).
+
+
+6  Context Store
+================
+
+The context store consists of four ``fakeram_256x64`` single-port SRAMs, used
+side by side as one 256-bit word, SRAM m holding bits [64m+63:64m]. Context c
+takes W = ceil(CONDITIONS/2) words from address 8c. Each word holds two rows,
+and the first two words also hold the target, as laid out below.
+
+=========  ===========  ===========================================
+Word       Bits         Contents
+=========  ===========  ===========================================
+w          [99:0]       row 2w
+w          [199:100]    row 2w + 1
+0          [219:200]    g1
+0          [239:220]    g2
+1          [219:200]    g3
+any        other bits   0 when saved, ignored when loaded
+=========  ===========  ===========================================
+
+Within a row, ``p1`` is in [19:0], ``p2`` in [39:20], ``p3`` in [59:40], the
+bias in [79:60] and the MAE in [99:80]. A row that does not exist (the upper
+half of the last word when ``CONDITIONS`` is odd) is saved as 0.
+
+Three commands use the store and the maintenance port. They are accepted only
+while adaptation is disabled and no other command runs, so they never meet an
+LMS write.
+
+* LOAD reads the W words of a context and writes the rows through the
+  maintenance port, one row per edge in ascending order, and the target from
+  words 0 and 1. Each row appears on update bus slot 0 one edge after it is
+  written.
+* SAVE reads all rows and the target and writes the W words of a context.
+* REFRESH sends every row on the update bus, four per cycle, rows 4n to 4n+3
+  on slots 0 to 3.
+
+``BUSY`` is set from the edge that accepts the command to its last step, and
+``CMD_DONE`` is set when it ends. The SRAMs are not reset, so the saved
+contexts survive a ``clk`` reset, except a context whose SAVE the reset
+interrupts, which is undefined afterwards.
+
+
+7  Clocks, Resets and Modes
+===========================
+
+7.1  Clocks
+-----------
+
+The block has the two clocks below, asynchronous to each other.
+
+=========  =================  ===============  ===========================================
+Clock      Functional period  Shift period     Drives
+=========  =================  ===============  ===========================================
+``clk``    1.0 ns             10 ns            everything except the APB slave
+``pclk``   10 ns              10 ns            APB slave and the request side of its handshake
+=========  =================  ===============  ===========================================
+
+All APB accesses except the ID register reach the ``clk`` domain through one
+four-phase request and acknowledge handshake. The address, write flag and data
+are captured in ``pclk`` flip-flops and held stable while the request is up.
+The request passes a three-flop synchronizer into ``clk``, the acknowledge a
+three-flop synchronizer into ``pclk``. The interrupt is a level from the
+``clk`` domain that passes a two-flop synchronizer into ``pclk``. The
+acknowledge of a write that clears a status bit is raised only after the
+``clk``-side interrupt level has been recomputed from the cleared status, and
+its synchronizer is one flop longer than that of ``irq``, so ``irq`` has fallen
+when the access completes.
+
+7.2  Resets
+-----------
+
+Each clock has its own active-low reset, ``rst_n`` for ``clk`` and
+``presetn`` for ``pclk``. Each is asserted asynchronously and released through
+a two-flop reset synchronizer of its own domain. All other flip-flops take the
+synchronized reset synchronously, because the kit's scan flip-flops have no
+asynchronous reset. Every clock gate is forced open while its domain's
+synchronized reset is asserted, so that each register with a reset value takes
+it. Both clocks must therefore run during reset. A reset pulse of any width
+holds the synchronized reset for at least two edges of its clock after release.
+
+The ``pclk`` side watches ``rst_n`` through its own two-flop synchronizer,
+asserted asynchronously, so it sees a ``clk`` reset pulse of any width. The
+``clk`` side takes a request after its reset only once it has seen the request
+low. No port accepts a transfer while the logic behind it is in reset.
+
+The effect of each reset asserted alone is given below.
+
+==========================  =============================================  ==============================================
+Item                        ``rst_n`` alone                                ``presetn`` alone
+==========================  =============================================  ==============================================
+Registers reset             configuration, map, rows, target, status,      APB slave, request flop, ``prdata``,
+                            counters, pipeline, lane history, history      ``pready``, ``pslverr``, ``irq`` synchronizer
+                            valid line, slot counter
+Kept                        SRAM contents (context store and history       all of the ``clk`` domain, which goes on
+                            buffer data)                                   adapting
+Samples and decisions       ignored while in reset, silent drops for the   unaffected
+                            first D edges after release
+Update bus                  all zero while in reset                        unaffected
+APB                         ID served, every other access ends in its      no transfer completes while in reset
+                            first access cycle with ``apb_pslverr``
+Access in flight            ends at once with ``apb_pslverr``              abandoned, and has taken effect once or not at
+                                                                           all in the ``clk`` domain
+``irq``                     falls, as the status is cleared                low while in reset, then follows the ``clk``-side
+                                                                           level again
+==========================  =============================================  ==============================================
+
+After a ``clk`` reset the rows and the target are zero, so firmware reloads a
+context or writes the coefficients before it enables adaptation. The accesses
+that can have taken effect when an access ends in error are listed in the
+Danderyd-NPML Interface, section 8.
+
+7.3  Modes
+----------
+
+Two modes are timed and signed off. In ``func`` the scan controls are held at 0
+by case analysis and ``clk`` runs at 1.0 ns. In ``shift`` ``scan_en`` and
+``test_mode`` are held at 1 and both clocks run at 10 ns. Capture is not a
+separate timing mode. In ``test_mode`` the reset synchronizers are bypassed,
+so the resets are taken from the ports.
+
+
+8  Floorplan
+============
+
+The outline is a rectangle of aspect 1.4 with its long side west to east, along
+the data flow. The first estimate of the core is 150 by 107 um (section 11.1).
+The outline is derived at RTL freeze from the frozen netlist with scan, and
+fixed then, because the equalizer abuts on the west and the detector on the
+east. When it is fixed, the density of each region is checked as well as the
+block total.
+
+The regions follow the data flow, as listed below.
+
+=============================  ===============================  ====================================================
+Region                         Place                            Contents
+=============================  ===============================  ====================================================
+history                        west edge, below the context     ``fakeregfile_128x64`` in MY with its pins facing
+                               row                              east, sample and decision input registers beside it
+context row                    north edge, from the west core   four ``fakeram_256x64`` in back-to-back pairs
+                               edge to the east half            (MY beside R0) sharing a 4 um pin channel
+lanes                          band below the context row,      lanes 0 to 3 from north to south
+                               between history and east half
+east half                      x from 75 um to the east edge,   merge, register file with its nine read ports,
+                               full height                      update bus registers along the east edge
+control                        south edge, between the APB      APB slave, handshake, register bank
+                               pins
+=============================  ===============================  ====================================================
+
+The macro pins are on each macro's west edge, on M4. Load and save run only
+with adaptation disabled, so the longer wires from the context row to the
+register file cost nothing in the update loop. The pins follow the edges given
+in the Danderyd-NPML Interface, section 1.
+
+
+9  Power Grid and Clock Tree
+============================
+
+The grid has M1 and M2 rails along the rows, M5 and M6 straps, and M7 straps
+that form the block's supply pins, where the chip's M8 grid lands. M8 and M9
+carry no shapes of the block, and no signal is routed above M7. Macro grids
+join the SRAMs' M4 supply pins with M5. Static IR drop stays within 2% of each
+rail at the sign-off workload, with 3 mW for the history macro and 1 mW for
+each context macro. This 2% is the block's share, and the chip's grid above M7
+has its own.
+
+The ``clk`` tree is driven from its south pin to a root near the centre of the
+core. The SRAM clock pins are on the register tree, not on a separate macro
+tree. Clock gates are placed for each register file row, each pipeline stage
+of each lane, the context store, the update bus registers and the
+configuration registers, each with its test enable on ``scan_en``.
+
+
+10  Test
+========
+
+The block has 16 scan chains, 15 on ``clk`` and one on ``pclk``, so no chain
+crosses a clock domain. Every flip-flop is scanned except the reset
+synchronizers, which are bypassed in ``test_mode``. The chains are stitched by
+placement after a first global placement, and a scan shift simulation runs
+through each chain. The scan outputs are tied low in the RTL until the chains
+are stitched.
+
+
+11  Sizes and Margins
+=====================
+
+11.1  Cells and core size
+-------------------------
+
+The planned size at 16 conditions is given below in synthesized cells.
+
+==================================================================  ==========
+Part                                                                Cells
+==================================================================  ==========
+register file rows, field adders, delta steering                    13,500
+lane read ports                                                     5,000
+east read ports and rounding                                        3,500
+maintenance port                                                    2,500
+four lanes with their pipeline registers                            10,000
+merge                                                               2,500
+history with its valid line, context, target, registers, APB, bus   4,700
+total                                                               41,700
+==================================================================  ==========
+
+Placement buffers, the clock tree and hold buffers bring this to about 48,000
+placed cells, about 5,200 of them flip-flops. With scan flip-flops of
+0.365 um² (``SDFHx1``) and 0.086 um² on average for the other cells, between a
+NAND2 and a full adder, the standard cells take about 5,580 um². The five
+macros take 3,090 um² (one 8.36 by 33.60 um and four 16.72 by 42.00 um). At 54%
+utilization, counted as standard cells and macros over the core, the core is
+
+    A = (5,580 + 3,090) / 0.54 = 16,050 um²
+
+and at aspect 1.4 its height is sqrt(A / 1.4) = 107 um and its width 150 um.
+These figures rest on the cell estimate and are replaced by the first
+synthesized netlist with scan. The trial figures of each run are kept in
+``runs/``.
+
+11.2  Regions
+-------------
+
+The east half, 75 by 107 um, holds about 65% of the cells (the register file,
+its ports and the merge), about 3,610 um², which is 45% local utilization. The
+context row is 4 x 16.72 + 2 x 4 = 74.9 um long and 42 um tall, so it fits the
+north edge of the west half, 75 um wide, with the register file wholly east of
+it. The lanes and the rest of the west-half logic, about 1,970 um², take the
+band of 75 by 65 um below the row less the history macro, about 43% local
+utilization.
+
+11.3  Update latency
+--------------------
+
+A decision group registered at E0 writes its rows at E8 (``WRITE_STAGE``), the
+update bus registers load at E9 (``EAST_STAGE``) and the receiver samples the
+valid slot at E10. The latency from the edge that samples ``dec_valid`` at the
+port to the edge at which the receiver samples the updated row is therefore 10
+cycles, against the limit of 12. The two spare cycles are held for the
+multipliers and the merge and are spent only on evidence from placed timing. At
+4 samples per cycle the sustained rate is 4.0 GS/s, which equals the bound, so
+the steady part of the throughput workload presents a sample group and a
+decision group in every cycle.
+
+11.4  MAE loop gain
+-------------------
+
+The MAE delta uses the value read after E1 and is added at E8, and up to four
+lanes add theirs to one row. For the MAE error ``x = mae - |w| * 2^12`` this
+gives the loop::
+
+    x_j = x_(j-1) - K * x_(j-7),    K = L / 2^mu_mae,  L <= 4
+
+This loop is stable for 0 < K < 2 cos(6 pi / 13) = 0.241. At the lower bound
+``mu_mae = 5`` and four lanes, K = 0.125, a margin of 1.9. At ``mu_mae = 4``,
+K = 0.25 and the MAE oscillates with growing amplitude. The rounding of the step
+leaves a dead band, so the MAE settles within 2^(mu_mae - 1) - 1 LSBs of
+``|w| * 2^12``. With a constant ``|w|``, four lanes on one row and
+``mu_mae = 5``, the loop above overshoots by 31% and stays within that band
+after about 140 writes. The saturation of the MAE to [0, 2^19 - 1] keeps a
+negative value from reaching the detector.
+
+11.5  Pins and edge budgets
+---------------------------
+
+The block has 408 signal pins. The west edge carries 38 (samples and
+decisions), the east edge 250 (update bus) and the south edge 120 (APB,
+interrupt, clocks, resets and scan). On the east edge, 107 um long, the pins
+are on M4 at about 0.43 um, one for every nine M4 tracks, and the south edge,
+150 um long, has one pin for every 26 M5 tracks.
+
+The setup budgets at the ports follow from the 1.0 ns period, the port delays
+and the 30 ps setup uncertainty, as listed below. L is the clock insertion
+delay at the port register.
+
+==============  ===============  ====================================================
+Interface       Port delay       Budget inside the block
+==============  ===============  ====================================================
+samples         400 ps input     570 ps + L, less the register's setup time
+decisions       550 ps input     420 ps + L, less the register's setup time
+update bus      500 ps output    470 ps for L, clock-to-output and the wire to the pin
+APB, ``irq``    4 ns each way    5.97 ns on the 10 ns ``pclk``
+scan (shift)    4 ns each way    5.97 ns on the 10 ns shift clocks
+==============  ===============  ====================================================
+
+All outputs are driven directly from flip-flops, and the input registers sit
+next to the west pins. The minimum input delay is 0, so each input path needs
+L plus the hold time plus the 8 ps hold uncertainty of data delay, which hold
+buffers at the west inputs provide.
+
+11.6  Memory depths
+-------------------
+
+The history buffer holds 256 slots. ``DECISION_DELAY`` of at most 250 keeps a
+slot from being overwritten before its decisions arrive, with six slots to
+spare for the write staging and the read issued a cycle ahead. A delay of at
+least 4 keeps that read clear of the word being written. The context store
+holds 256 words, 8 for each of the 32 contexts, which is exactly the depth of
+``fakeram_256x64``. Of the 256 bits of a word, two rows take 200 and the
+target takes 60 of the 112 spare bits of the first two words.
+
+11.7  Estimates
+---------------
+
+The Liberty views of the five macros are typical only (0.7 V, 25 C). Every
+figure that rests on them is an estimate. This covers the read access time of
+218 ps and the setup time of 50 ps used for the paths into and out of the
+macros, and the macro power behind the IR-drop analysis.
+
+
+12  Sign-off Targets
+====================
+
+The level is ``npml``, configured in ``signoff/npml.toml`` with the limits in
+``signoff/npml.limits.toml``. The targets are listed below.
+
+===============================  =========================================================
+Target                           Value
+===============================  =========================================================
+setup corner                     SS, 0.63 V, 100 C, 5% OCV
+hold corners                     SS and FF
+``clk``                          1.0 ns in ``func``, 10 ns in ``shift``
+``pclk``                         10 ns
+uncertainty                      30 ps setup, 8 ps hold
+reset inputs                     1.0 ns maximum delay
+port budgets                     Danderyd-NPML Interface, section 1
+routing                          signals on M1 to M7, supply pins on M7
+static IR drop                   2% of each rail
+Vt mix                           SLVT at most 28%, RVT at least 35%, LVT the rest
+update latency                   at most 12 cycles
+adaptation rate                  at least 4.0 GS/s
+===============================  =========================================================
+
+The Vt mix is brought into line after timing closes, with no loss of setup or
+hold. The sustained workload of the testbench prints the two figures below,
+which the sign-off goals read.
+
+==================================  ===================================  ======
+Testbench line                      Figure                               Bound
+==================================  ===================================  ======
+``FIGURE adapt_gsps X``             ``bench_adapt_gsps``                 >= 4.0
+``FIGURE update_latency_cycles N``  ``bench_max_update_latency_cycles``  <= 12
+==================================  ===================================  ======
+
+``adapt_gsps`` is the number of samples whose update reached the register file
+per nanosecond of simulated time, over the steady part of the workload.
+``update_latency_cycles`` is the largest number of ``clk`` cycles from the edge
+that samples ``dec_valid`` at the port to the edge at which the receiver first
+samples the updated row's slot as valid.
