@@ -21,18 +21,20 @@ module npml_history (
 
     // Valid bit k holds smp_valid of k + 1 edges back, as far as the pairing looks
     localparam DELAY_MAX  = 250;
-    localparam VALID_BITS = DELAY_MAX - 1;
+    localparam VALID_BITS = DELAY_MAX - 2;
 
     reg  [7:0]            slot;
     reg  [7:0]            age;
     reg  [VALID_BITS-1:0] valid_line;
     reg                   sample_valid;
     reg  [31:0]           sample_data;
+    wire [255:0]          valid_padded;
+    reg  [7:0]            read_slot;
+    reg                   read_enable;
+    reg                   read_primed;
     reg                   pair_valid;
     reg                   pair_primed;
     reg                   read_half;
-    wire [7:0]            read_slot;
-    wire                  read_enable;
     wire [63:0]           read_data;
 
     // ------------------------------------------------------------------------
@@ -59,10 +61,21 @@ module npml_history (
     // Buffer
     // ------------------------------------------------------------------------
 
-    // The group taken at edge n is written at edge n+1 into slot n+1, and
-    // the group of edge t-D is read at edge t-1, from slot t-D+1
-    assign read_slot   = slot + 8'd2 - cfg_delay;
-    assign read_enable = valid_line[cfg_delay - 8'd2];
+    // The group taken at edge n is written at edge n+1 into slot n+1. For a
+    // decision at edge t, slot t-D+1 is looked up at edge t-2 and read at t-1.
+    assign valid_padded = {{(256 - VALID_BITS){1'b0}}, valid_line};
+
+    always @(posedge clk) begin
+        if (reset) begin
+            read_slot   <= 8'd0;
+            read_enable <= 1'b0;
+            read_primed <= 1'b0;
+        end else begin
+            read_slot   <= slot + 8'd3 - cfg_delay;
+            read_enable <= valid_padded[cfg_delay - 8'd3];
+            read_primed <= (age >= cfg_delay - 8'd2);
+        end
+    end
 
     npml_history_ram u_ram (
         .clk           (clk),
@@ -87,7 +100,7 @@ module npml_history (
             read_half   <= 1'b0;
         end else begin
             pair_valid  <= read_enable;
-            pair_primed <= (age >= cfg_delay - 8'd1);
+            pair_primed <= read_primed;
             read_half   <= read_slot[0];
         end
     end

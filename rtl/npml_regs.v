@@ -403,7 +403,10 @@ module npml_regs #(
     wire [19:0] row_value;
     wire [19:0] target_value;
 
-    assign row_value    = maint_read_data[20*row_field +: 20];
+    wire [159:0] row_padded;
+
+    assign row_padded   = {60'd0, maint_read_data};
+    assign row_value    = row_padded[20*row_field +: 20];
     assign target_value = is_target[2] ? target[59:40] : (is_target[1] ? target[39:20] : target[19:0]);
 
     always @(*) begin
