@@ -117,8 +117,9 @@ module npml_apb #(
             end
         end else if (apb_psel) begin
             if (id_access) begin
-                apb_prdata  <= ID_VALUE;
+                apb_prdata  <= apb_pwrite ? 32'd0 : ID_VALUE;
                 apb_pready  <= 1'b1;
+                apb_pslverr <= apb_pwrite;
             end else if (core_in_reset) begin
                 apb_prdata  <= 32'd0;
                 apb_pready  <= 1'b1;

@@ -432,7 +432,7 @@ module npml_regs #(
         if (is_adapt_count)
             read_value = {adapt_count, 2'b00};
         if (row_valid)
-            read_value = {{12{row_value[19]}}, row_value};
+            read_value = {{12{row_value[19] & (row_field != 3'd4)}}, row_value};
     end
 
     // ------------------------------------------------------------------------
