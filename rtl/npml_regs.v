@@ -206,16 +206,17 @@ module npml_regs #(
     wire align_count_write;
     wire adapt_count_write;
 
+    // Registers that take every write skip the checks
     assign write_access      = access & apb_write & write_ok;
-    assign ctrl_write        = write_access & is_ctrl;
+    assign ctrl_write        = access & apb_write & is_ctrl;
     assign delay_write       = write_access & is_delay;
     assign step_write        = write_access & is_step;
     assign map0_write        = write_access & is_map0;
     assign map1_write        = write_access & is_map1;
-    assign status_write      = write_access & is_status;
-    assign irq_en_write      = write_access & is_irq_en;
-    assign align_count_write = write_access & is_align_count;
-    assign adapt_count_write = write_access & is_adapt_count;
+    assign status_write      = access & apb_write & is_status;
+    assign irq_en_write      = access & apb_write & is_irq_en;
+    assign align_count_write = access & apb_write & is_align_count;
+    assign adapt_count_write = access & apb_write & is_adapt_count;
 
     assign request_row_write    = write_access & is_row;
     assign request_target_write = {3{write_access}} & is_target;
