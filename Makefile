@@ -1,0 +1,8 @@
+# ----------------------------------------------------------------------------
+# Makefile : build targets of the npml macro
+# ----------------------------------------------------------------------------
+
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+include flow/flow.mk
