@@ -31,7 +31,7 @@ are named by their ``+test`` argument.
      - four-state simulation after reset, ``+test=resets``
    * - R2
      - With pairing by order, a ``clk`` reset at cycle 1,000 and a detector
-       latency of 60 cycles pair every later decision group with samples 60
+       latency of 60 cycles pair all later decision groups with samples 60
        groups away, and the coefficients walk to their rails. A detector
        reset alone leaves orphan samples that overflow the buffer.
      - serious
@@ -43,12 +43,12 @@ are named by their ``+test`` argument.
        ``clk`` side takes the still-raised request again and saves reset
        rows, while the APB transfer ends OKAY.
      - serious
-     - The ``pclk`` side watches ``rst_n`` through its own synchronizer, ends
+     - The ``pclk`` side watches ``rst_n`` through a separate synchronizer, ends
        the transfer with ``apb_pslverr`` and waits for the acknowledge to
        fall. The ``clk`` side takes a request after its reset only once it
        has seen it low (section 7.2).
-     - ``+test=resets`` with ``rst_n`` pulses of 1, 3 and 12 cycles at each
-       handshake phase, and ``presetn`` alone in mid-access
+     - ``+test=handshake``, ``rst_n`` pulses of 1, 3 and 12 cycles and
+       ``presetn`` alone at each handshake phase
    * - R4
      - With four lanes on one row, ``|w|`` = 0.25 and ``mu_mae`` = 4, the MAE
        swings between -1.01 and +1.57, and at 3 it runs rail to rail, so a
@@ -56,8 +56,9 @@ are named by their ``+test`` argument.
      - serious
      - ``mu_mae`` limited to 5 to 18 and the MAE saturated to 0 and
        2^19 - 1 (sections 2.4 and 11.4).
-     - ``+test=saturation`` (MAE settles at ``mu_mae`` = 5), ``+test=apb``
-       (write of ``mu_mae`` = 4 refused)
+     - ``+test=review``, MAE settling at ``mu_mae`` = 5 with four lanes on
+       one row, ``+test=saturation``, MAE at both rails, ``+test=registers``,
+       write of ``mu_mae`` = 4 refused
    * - R5
      - With floor shifts, ``mu_tap`` = 12 and e = +3 LSB give a step of 0 up
        and -1 down, so a row at its optimum falls, with taps settling about
@@ -65,8 +66,8 @@ are named by their ``+test`` argument.
      - serious
      - Each step is a rounded shift of the magnitude, then signed (section
        2.4).
-     - ``+test=review``, a row held at its optimum with white errors for
-       10^6 hits
+     - ``+test=review``, a row held at its optimum with white errors, 10^5
+       hits by default and 10^6 with ``+r5_cycles=250000``
    * - R6
      - The target is read in S1 and the rows in S2, both written at E8, so a
        model with a single seven-cycle loop differs from the RTL from the
@@ -84,34 +85,36 @@ are named by their ``+test`` argument.
      - The row stands west of the register file in back-to-back pairs, 74.9
        um long, and the east half holds the register file, merge and update
        bus registers (sections 8 and 11.2).
-     - floorplan run with the density of each region, floorplan check in CI
+     - floorplan run with the density of each region, ``make
+       check-floorplan`` in CI
    * - R8
      - Splitting the merge or the multipliers late moves the write from E8 to
        E9 and breaks the match with a model written for the old delay.
      - serious
      - The read and write stages are named constants of the specification,
        the model and the RTL, changed together (section 3).
-     - all testbench runs at the constants of the frozen RTL
+     - ``+test=review`` prints the constants and checks the 10-cycle
+       latency, and all runs pass at the constants of the frozen RTL
    * - R9
      - At ``mu_bias`` of 19 or more a floor shift of 2^18 gives 0 up and -1
        down.
      - minor
      - Exponent ranges, out-of-range writes refused, an enable for each field
        (section 2.4, and Danderyd-NPML Interface, section 5.3).
-     - ``+test=apb``, each range end and one past it
+     - ``+test=registers``, each range end and one past it
    * - R10
      - With ``CONDITIONS`` between 9 and 15, an identity map selects rows that
        do not exist.
      - minor
      - Below 16 conditions the reset map uses the three most recent bits, and
        an entry of ``CONDITIONS`` or more is refused (section 2.2).
-     - ``+test=apb``, testbench runs at the final ``CONDITIONS``
+     - ``+test=registers``, and all runs at the final ``CONDITIONS``
    * - R11
      - The map takes two 32-bit writes, and about 20 cycles adapt with half a
        new map.
      - minor
      - Map writes only while adaptation is disabled.
-     - ``+test=apb``, map write with adaptation enabled
+     - ``+test=registers``, map write with adaptation enabled
    * - R12
      - ``irq`` can still be high in the cycle after the write that cleared it
        completes.
@@ -119,4 +122,5 @@ are named by their ``+test`` argument.
      - The acknowledge of a clearing write rises only after the cleared level
        has left, through a synchronizer one flop longer than that of ``irq``
        (section 7.1).
-     - ``+test=apb``, ``irq`` sampled in the cycle after the clearing access
+     - ``+test=handshake``, ``irq`` sampled in the cycle after the clearing
+       access

@@ -94,64 +94,81 @@ The update bus has four slots and a target field. A slot that is valid carries
 a condition index and that row's three taps, bias and MAE, each rounded and
 saturated to 10 bits with 8 fraction bits. An invalid slot carries all zeros.
 ``upd_target`` shows g1 to g3 in the same format and is loaded at each edge
-with the target as of the previous edge.
+with the target as of the previous edge, so a tap written at edge X shows after
+edge X + 1.
 
-The sources of a valid slot are listed below. A row that changes at edge X
-appears after edge X + 1 in each case.
+The sources of a valid slot are listed below. A is the edge at which an APB
+access or a command is accepted (section 4).
 
-=======================  ========================  ======================================================
-Source                   Slot                      Rule
-=======================  ========================  ======================================================
-LMS update at E8         s, for the lowest lane s  one slot per distinct condition of the group, sent even
-                         on that condition         if the value did not change, registered at E9
-APB row field write      0                         the whole row after the write
-context load             0                         one row per edge, in ascending row order
-refresh                  0 to 3                    rows 4n to 4n+3 in step n, rows at or past
-                                                   ``CONDITIONS`` invalid
-=======================  ========================  ======================================================
+=======================  ========================  ========================  =====================================
+Source                   Row written at            Slot valid after          Slot
+=======================  ========================  ========================  =====================================
+LMS update               E8                        E9                        lowest lane on the condition
+APB row field write      A                         A + 1                     0
+LOAD, row r              A + r + 2                 A + r + 3                 0
+REFRESH, step n          no write                  A + n + 1                 0 to 3 for rows 4n to 4n+3
+=======================  ========================  ========================  =====================================
 
-A receiver samples a valid slot at E10 of the group that wrote it, 10 cycles
-after the edge that took the decisions. An LMS slot and a maintenance slot
-never appear together, because the LMS update is suppressed at any edge at which
-a maintenance write or a command step takes place.
+The LMS update sends one slot for each distinct condition of the group, even
+if the row's value did not change. A refresh step marks the rows at or past
+``CONDITIONS`` invalid. A receiver samples an LMS slot at E10, 10 cycles after
+the edge that took the decisions. LMS slots and maintenance slots do not appear
+together, because the LMS update is suppressed at each edge at which an APB
+row or target write takes place and in each cycle in which a command runs.
 
 
 4  APB
 ======
 
-The APB slave follows APB3 with 32-bit data. The setup phase is
-``psel & !penable`` and the access phase ``psel & penable``. ``apb_pready``
-stays low until the transfer ends, and ``apb_prdata`` and ``apb_pslverr`` are
-valid in the cycle with ``apb_pready`` high. Only one transfer is in flight at
-a time.
+The APB slave follows APB3 with 32-bit data and no wait-state limit.
+``apb_pready`` stays low until the transfer ends, and ``apb_prdata`` and
+``apb_pslverr`` are valid in the cycle with ``apb_pready`` high. The slave
+starts a transfer at the ``pclk`` edge that samples its setup phase (P0), and
+``apb_penable`` is not decoded. Only one transfer is in flight at a time.
 
-The ID register is served in the ``pclk`` domain and completes in the first
-access cycle. Each other access crosses to the ``clk`` domain through the
-request and acknowledge handshake. The slave captures the address, write flag
-and data, raises its request and holds them until the acknowledge returns. The
-``clk`` side performs the access at the first ``clk`` edge at which the
-synchronized request is high, its acknowledge is low and the request has been
-seen low since the ``clk`` reset ended. At that edge it registers the
-acknowledge, the read data and the error. The acknowledge stays high until the
-synchronized request falls. When the slave sees the acknowledge high it ends
-the transfer and drops the request, and it raises no new request until it has
-seen the acknowledge low.
+The ID register is served in the ``pclk`` domain. Each other access crosses to
+the ``clk`` domain through the request and acknowledge handshake. At P0 the
+slave captures the address, write flag and data and raises its request, which
+it holds until the acknowledge returns. The ``clk`` side performs the access
+at edge A, the first ``clk`` edge at which the synchronized request is high,
+its acknowledge is low and the request has been seen low since the ``clk``
+reset ended. All effects of the access take place at A, and a read returns the
+value held before A. The timing of a transfer is given below.
 
-A transfer ends with ``apb_pslverr`` and changes nothing when it meets one of
-the conditions below. A read that ends in error returns 0.
+===============================  ==========================================================================
+Step                             Edge
+===============================  ==========================================================================
+ID access, or any access while   ``apb_pready`` high after P0, transfer ends at P1 (no wait state)
+the ``clk`` domain is in reset
+request raised                   P0, or the first later P edge at which the previous acknowledge is seen low
+access performed (A)             fourth ``clk`` edge after the request rises, fifth with a late synchronizer
+acknowledge raised               A, or A + 1 for a STATUS write
+``apb_pready`` raised            fourth P edge after the acknowledge rises, request dropped at the same edge
+transfer ends                    the next P edge
+acknowledge dropped              fourth ``clk`` edge after the request falls
+next request allowed             third P edge after the acknowledge falls
+===============================  ==========================================================================
 
-* The address is not mapped, or is a row field of a row at or past
-  ``CONDITIONS`` or of field 5 to 7.
+A transfer to any register but ID thus ends after four wait states when the
+handshake is idle. A transfer that follows another at once waits for the
+previous acknowledge to be seen low, which adds two or three wait states.
+
+A transfer ends with ``apb_pslverr`` and changes nothing in the cases below. A
+read that ends in error returns 0.
+
+* The address is not mapped, or is field 5 to 7 of a row, or a row at or past
+  ``CONDITIONS``.
 * A write value is out of range (DELAY, STEP, MAP, MAE field).
-* The register refuses the write in the present state (section 5).
+* The register refuses the access in the present state (section 5).
+* The write goes to ID.
 * The ``clk`` domain is in reset (section 8).
 
 
 5  Registers
 ============
 
-The registers are listed below. Addresses are byte addresses, and unused bits
-read as 0 and ignore writes.
+The registers are listed below. Addresses are byte addresses with
+``paddr[1:0]`` ignored. Unused bits read as 0 and are ignored on writes.
 
 ===============  ===============  ======  ===============  ===================================================
 Address          Name             Access  Reset            Function
@@ -167,16 +184,15 @@ Address          Name             Access  Reset            Function
 0x020            TARGET3          RW      0x00000000       g3
 0x024            STATUS           W1C     0x00000000       events and command state
 0x028            IRQ_EN           RW      0x00000000       interrupt enables
-0x02C            CMD              WO      0x00000000       context commands, reads 0
-0x030            ALIGN_COUNT      RC      0x00000000       dropped decision groups
+0x02C            CMD              WO      0x00000000       context commands
+0x030            ALIGN_COUNT      RC      0x00000000       alignment errors
 0x034            ADAPT_COUNT      RC      0x00000000       adapted samples
 0x100 + 0x20c    ROW c field f    RW      0x00000000       coefficient row c, field f at offset 4f
 ===============  ===============  ======  ===============  ===================================================
 
-The access types are RO (read only), RW (read and write), W1C (read, and
-writing 1 clears the bit), WO (write only, reads 0) and RC (read only, any
-write clears the register). A write to a RO register ends with
-``apb_pslverr``.
+The access types are RO (read only, a write is refused), RW (read and write),
+W1C (read, and writing 1 clears the bit), WO (write only, reads 0) and RC (read
+only, a write of any value clears the register).
 
 5.1  ID (0x000)
 ---------------
@@ -196,8 +212,8 @@ Bits     Field        Value
 -----------------
 
 CTRL can be written at any time. The enables act at the write edge E8 of each
-group, and ``ADAPT_EN`` clear blocks all row and target writes of the LMS
-update. The register maps the fields below.
+group, and with ``ADAPT_EN`` clear the LMS update writes no row and no target.
+The register holds the fields below.
 
 =====  ==========  =====  ============================================
 Bit    Field       Reset  Function
@@ -213,12 +229,12 @@ Bit    Field       Reset  Function
 -----------------------------------
 
 DELAY holds ``DECISION_DELAY`` in bits [7:0]. A value outside 4 to 250, or any
-write while ``ADAPT_EN`` is set, is refused. A new delay applies to the
-decision groups taken after the write edge.
+write while ``ADAPT_EN`` is set, is refused. A delay written at A applies to
+the decision groups taken at A + 3 and later.
 
 STEP holds the four exponents below. A write with any field out of range is
-refused whole. STEP can be written at any time, and a group uses the value
-in force after its edge E5. All four fields change at one edge.
+refused whole. STEP can be written at any time, and all four fields change at
+A. A group uses the value in force after its edge E5.
 
 =======  ==========  =====  =======  =====
 Bits     Field       Range  Reset    Hex
@@ -248,32 +264,32 @@ values are listed below.
 ----------------------------------------
 
 Each register holds one target tap in bits [19:0], read sign-extended to 32
-bits. A write takes ``pwdata[19:0]`` and is refused while ``ADAPT_EN`` is set.
-A written tap shows on ``upd_target`` after the next edge.
+bits. A write takes ``pwdata[19:0]`` and is refused while ``ADAPT_EN`` or
+``BUSY`` is set. A tap written at A shows on ``upd_target`` after A + 1.
 
 5.6  STATUS (0x024) and IRQ_EN (0x028)
 --------------------------------------
 
 STATUS holds the sticky events and the command state below. Writing 1 to a
-sticky bit clears it. IRQ_EN holds one enable for each sticky bit in the same
-position, and ``irq`` is the OR of the enabled sticky bits, passed through a
-two-flop synchronizer into ``pclk``.
+sticky bit clears it at A. IRQ_EN holds one enable for each sticky bit in the
+same position and takes effect at A.
 
-=====  ==========  ======  =================================================================
-Bit    Field       Access  Set when
-=====  ==========  ======  =================================================================
-0      ALIGN_ERR   W1C     a decision group is dropped as an alignment error
-1      SAT         W1C     an LMS update saturated a row field or a target tap
-2      CMD_DONE    W1C     a LOAD, SAVE or REFRESH ended
-8      BUSY        RO      a command runs
-=====  ==========  ======  =================================================================
+=====  ==========  ======  =====================================================  =======================
+Bit    Field       Access  Set when                                               Set at
+=====  ==========  ======  =====================================================  =======================
+0      ALIGN_ERR   W1C     a decision group taken at edge t is dropped as an      t + 1
+                           alignment error
+1      SAT         W1C     an LMS update saturated a row field or a target tap    E9
+2      CMD_DONE    W1C     a LOAD, SAVE or REFRESH ended                          the edge ``BUSY`` falls
+8      BUSY        RO      a command runs                                         A of the CMD write
+=====  ==========  ======  =====================================================  =======================
 
 5.7  CMD (0x02C)
 ----------------
 
 A CMD write starts the command below on the context in bits [12:8] (0 to 31).
-It is refused while ``ADAPT_EN`` or ``BUSY`` is set. Op 0 is accepted and
-does nothing.
+It is refused while ``ADAPT_EN`` or ``BUSY`` is set. Op 0 is accepted
+otherwise and does nothing, and sets no ``CMD_DONE``.
 
 =======  ==========  ===========================================================
 Op       Command     Action
@@ -287,10 +303,11 @@ Op       Command     Action
 5.8  ALIGN_COUNT (0x030) and ADAPT_COUNT (0x034)
 ------------------------------------------------
 
-ALIGN_COUNT counts alignment errors in bits [15:0] and stops at 0xFFFF.
-ADAPT_COUNT counts adapted samples in bits [31:0] and wraps. It adds 4 for
-each edge at which the LMS update writes rows or the target. A write of any
-value clears either counter.
+ALIGN_COUNT counts alignment errors in bits [15:0] and stops at 0xFFFF. It
+counts at the same edge as ``ALIGN_ERR`` is set. ADAPT_COUNT counts adapted
+samples in bits [31:0] and wraps. It adds 4 at E9 of each group whose LMS
+update wrote rows or the target at E8. A write of any value clears either
+counter at A.
 
 5.9  Coefficient rows (0x100 to 0x2FC)
 --------------------------------------
@@ -298,37 +315,47 @@ value clears either counter.
 Field f of row c is at 0x100 + 0x20c + 4f. The fields are p1 (f = 0), p2 (1),
 p3 (2), bias (3) and MAE (4), each in bits [19:0]. Taps and bias read
 sign-extended and the MAE zero-extended. A write takes ``pwdata[19:0]`` into
-that field alone and sends the whole row on slot 0 after the next edge. A row
+that field alone at A and sends the whole row on slot 0 after A + 1. A row
 write is refused while ``ADAPT_EN`` or ``BUSY`` is set, and an MAE write also
-when ``pwdata[19]`` is 1.
+when ``pwdata[19]`` is 1. A row read is refused while ``BUSY`` is set, because
+SAVE uses the same read port.
 
 
 6  Interrupt
 ============
 
-``irq`` is a level in the ``pclk`` domain. It rises two or three ``pclk``
-edges after an enabled sticky bit is set. A write to STATUS that clears the
-set bits completes only after the cleared level has left the ``clk`` side, and
-the acknowledge passes one more synchronizer flop than ``irq``, so ``irq`` is
-already low in the cycle after such a write completes, unless another enabled
-bit is still set.
+``irq`` is a level in the ``pclk`` domain. The ``clk`` side computes its level
+from the next state of STATUS and IRQ_EN, so the level rises at the edge that
+sets an enabled sticky bit and falls at the edge A of the write that clears it.
+``irq`` follows the level two or three P edges later. The acknowledge of a
+STATUS write rises at A + 1 and passes one more synchronizer flop than
+``irq``, so ``irq`` is already low when the clearing transfer ends, unless
+another enabled bit is still set or has been set again.
 
 
 7  Commands
 ===========
 
 LOAD, SAVE and REFRESH run in the ``clk`` domain after the CMD write is
-accepted. ``BUSY`` is set from the accepting edge to the last step, and
-``CMD_DONE`` is set at the edge at which ``BUSY`` falls. While a command runs,
-the LMS update is suppressed, so the command never meets an LMS write even if
-``ADAPT_EN`` is set during it. Groups that reach E8 in that time do not write
-and are not counted.
+accepted at A. ``BUSY`` rises after A and falls at the end edge, where
+``CMD_DONE`` is set. While ``BUSY`` is set the LMS update is suppressed, even
+if ``ADAPT_EN`` is set during the command, and groups that reach E8 in that
+time neither write nor count. The steps are given below for R =
+``CONDITIONS``, W = ceil(R/2) and G = ceil(R/4).
 
-LOAD writes the rows in ascending order, one row per edge, each shown on slot 0
-one edge later, and writes the target from words 0 and 1. SAVE reads the rows
-and the target and writes W = ceil(``CONDITIONS``/2) words from address
-8 x context. REFRESH sends ceil(``CONDITIONS``/4) steps of four rows on slots 0
-to 3 and changes no row.
+=========  ============================================================  ==============================
+Command    Steps                                                         End edge (R = 16)
+=========  ============================================================  ==============================
+LOAD       word w read at A + 2w + 1, row r written at A + r + 2, g1,    A + R + 1 (A + 17)
+           g2 and g3 written at A + 2, A + 3 and A + 4
+SAVE       rows read in ascending order from the cycle after A, word w   A + 2W (A + 16)
+           written by A + 2w + 2
+REFRESH    step n shows rows 4n to 4n+3 after A + n + 1                  A + G (A + 4)
+=========  ============================================================  ==============================
+
+A LOAD takes the stored words as they are. A context that has not been saved
+since power-up, or whose SAVE a ``clk`` reset interrupted, holds undefined
+data, and loading it leaves the rows and the target undefined.
 
 
 8  Requests That Meet
@@ -347,7 +374,7 @@ given below.
      - deltas added at full width, one saturating write through the port and
        slot of the lowest lane
    * - lanes of a group on different rows
-     - independent writes on their own ports, order free
+     - independent writes on separate ports, order free
    * - the four lanes' target deltas
      - added at full width, one saturating target write
    * - LMS write and a later group's read of the row
@@ -356,34 +383,37 @@ given below.
      - refused while ``ADAPT_EN`` is set, so no maintenance write meets an LMS
        write
    * - CTRL write clearing ``ADAPT_EN``
-     - groups that reach E8 after the write edge do not write, and still
-       advance the lane history
+     - groups that reach E8 after A do not write, and still advance the lane
+       history
    * - CTRL write setting ``ADAPT_EN`` during a command
-     - accepted, LMS writes stay suppressed until the command ends
-   * - row write or CMD while ``BUSY``
+     - accepted, LMS writes stay suppressed until ``BUSY`` falls
+   * - row write, row read, target write or CMD while ``BUSY``
      - refused
+   * - target read while ``BUSY``
+     - served, and shows a LOAD's taps as they are written
    * - STEP write while groups are in flight
      - accepted, each group uses the value after its E5
    * - MAP0 and MAP1 written in turn
      - only with adaptation disabled, so no write uses half a map
    * - DELAY write
-     - only with adaptation disabled, new pairing from the next edge
-   * - sticky status set and W1C clear at one edge
+     - only with adaptation disabled, new pairing from A + 3
+   * - sticky status set and its W1C clear at one edge
      - the set wins and the bit stays 1
    * - counter event and a clearing write at one edge
      - the clear wins and the event is lost
    * - STATUS clear and ``irq``
-     - ``irq`` low in the cycle after the access completes
+     - ``irq`` low when the clearing transfer ends, unless another enabled
+       bit is set
    * - sample write and the history read
      - different words, kept apart by ``DECISION_DELAY`` >= 4
-   * - ID read during any other activity
+   * - ID access during any other activity
      - served in ``pclk`` with no wait state
 
 The effect of the resets on APB transfers is given below. An access that ends
-in error during a ``clk`` reset can have taken effect only on the context
-store, because the reset clears every other register it could have written. A
-SAVE that a ``clk`` reset interrupts, after or during its CMD access, leaves
-that context undefined.
+in error because of a ``clk`` reset has taken effect only if the ``clk`` side
+reached its edge A before the reset, and the reset then clears all registers
+it could have written. Only the context store keeps such an effect, as a SAVE
+that the reset cut short (section 7).
 
 .. list-table::
    :header-rows: 1
@@ -392,19 +422,20 @@ that context undefined.
    * - Case
      - Outcome
    * - access while ``rst_n`` is asserted
-     - ID served, any other access ends in the first access cycle with
-       ``apb_pslverr``
+     - ID served, any other access ends at P1 with ``apb_pslverr``
    * - access in flight when ``rst_n`` is asserted
-     - ends at once with ``apb_pslverr``, done once or not at all
+     - ``apb_pready`` and ``apb_pslverr`` raised at the first P edge after the
+       assertion, read data 0
    * - first access after ``rst_n`` is released
-     - accepted once the ``pclk`` side sees the release, two ``pclk`` edges
-       after ``rst_n`` rises
+     - proceeds normally when its P0 follows the second P edge after ``rst_n``
+       rises
    * - access while ``presetn`` is asserted
      - no transfer completes
    * - access in flight when ``presetn`` is asserted
      - abandoned, done once or not at all in the ``clk`` domain
    * - first access after ``presetn`` is released
-     - accepted normally
+     - accepted after about three more wait states, while the slave waits to
+       see the acknowledge low
 
 
 9  Test Ports

@@ -24,8 +24,8 @@ units on the east update bus. A context store of four SRAMs saves and restores
 whole coefficient sets for 32 head and zone contexts. Firmware controls the
 block over APB3.
 
-Every sample adapts the model, so the block adapts 4 samples per cycle, or
-4 GS/s. The RTL is bit-exact against the cycle-based reference model
+Every sample adapts the model, which makes 4 samples per cycle, or 4 GS/s.
+The RTL is bit-exact against the cycle-based reference model
 (``model/npml_model.sv``), which reproduces the loop delays of section 3 cycle
 for cycle.
 
@@ -40,7 +40,7 @@ the value that comes nearest 50,000 placed cells.
 2.1  Formats
 ------------
 
-All quantities are two's complement. The table below gives the width and the
+All stored quantities are two's complement. The table below gives the width and the
 number of fraction bits of each.
 
 =====================  ==========  ==============  ==========================================
@@ -92,13 +92,13 @@ values.
 2.4  Updates
 ------------
 
-The updates follow the sign-error weight update of an adaptive CCSDS-123
-predictor, in which each weight moves by a step of a power of two set by an
-exponent and is clipped to its register range (SHyLoC 2.0: A Versatile
-Hardware Solution for On-Board Data and Hyperspectral Image Compression on
-Future Space Missions, section II-B, and OpenCompact User Guide, section 2.2).
-Here the step is rounded and then given its sign, so rising and falling steps
-are equal and a row at its optimum does not drift. For a magnitude m >= 0 and an
+The updates follow the sign-error weight update of the adaptive predictor
+described in SHyLoC 2.0: A Versatile Hardware Solution for On-Board Data and
+Hyperspectral Image Compression on Future Space Missions, section II-B
+(Predictor), with the step set by a scaling exponent and the weights held to a
+fixed resolution as in OpenCompact User Guide, section 2.2. Here the step is
+rounded and then given its sign. Rising and falling steps are then equal, and
+a row at its optimum does not drift. For a magnitude m >= 0 and an
 exponent mu::
 
     R(m, mu) = (m + 2^(mu-1)) >> mu     for mu >= 1
@@ -137,7 +137,7 @@ target takes ``g_i = sat20(g_i + dg_i of lane 0 + ... + dg_i of lane 3)``.
 
 A field whose enable is off gets no change and is not written. A row is written
 when at least one of its three field enables (taps, bias, MAE) is on, and the
-target when its own enable is on. The master enable ``ADAPT_EN`` suppresses all
+target when ``TARGET_EN`` is on. The master enable ``ADAPT_EN`` suppresses all
 of these writes.
 
 2.6  Update bus rounding
@@ -198,7 +198,7 @@ Lane j handles sample k = 4t + j of the group. Its history, ``b_(k-1..k-3)``
 and ``e_(k-1..k-3)``, comes from lanes j-1 to j-3 of the same group and, for
 indices below lane 0, from the last processed group. The history is kept across
 cycles without ``dec_valid`` and across dropped groups, and is advanced by
-every processed group whether or not its writes are enabled. A ``clk`` reset
+each processed group whether or not its writes are enabled. A ``clk`` reset
 clears it to zero.
 
 
@@ -225,7 +225,7 @@ sets ``ALIGN_ERR`` and increments ``ALIGN_COUNT``. A drop in the first D edges
 after reset release is silent, because those slots predate the reset.
 
 A reset of this block, or of the equalizer or detector alone, therefore costs
-at most D cycles of adaptation and never shifts the pairing.
+at most D cycles of adaptation and does not shift the pairing.
 
 
 5  Coefficient File and Update Bus
@@ -249,7 +249,7 @@ in section 2.6. A slot is valid in the cycle after E9 and carries the
 condition index, the three taps, the bias and the MAE. An invalid slot carries
 all zeros. ``upd_target`` is loaded at each edge with the target as of the
 previous edge. Maintenance writes, context loads and the refresh command also
-send rows on the bus (section 6 and the Danderyd-NPML Interface, section 7).
+send rows on the bus (Danderyd-NPML Interface, section 3).
 
 
 6  Context Store
@@ -276,21 +276,23 @@ bias in [79:60] and the MAE in [99:80]. A row that does not exist (the upper
 half of the last word when ``CONDITIONS`` is odd) is saved as 0.
 
 Three commands use the store and the maintenance port. They are accepted only
-while adaptation is disabled and no other command runs, so they never meet an
-LMS write.
+while adaptation is disabled and no other command runs. The LMS update is also
+suppressed for as long as a command runs, in case adaptation is enabled during
+it, so a command cannot meet an LMS write.
 
 * LOAD reads the W words of a context and writes the rows through the
   maintenance port, one row per edge in ascending order, and the target from
   words 0 and 1. Each row appears on update bus slot 0 one edge after it is
   written.
 * SAVE reads all rows and the target and writes the W words of a context.
-* REFRESH sends every row on the update bus, four per cycle, rows 4n to 4n+3
+* REFRESH sends all rows on the update bus, four per cycle, rows 4n to 4n+3
   on slots 0 to 3.
 
 ``BUSY`` is set from the edge that accepts the command to its last step, and
-``CMD_DONE`` is set when it ends. The SRAMs are not reset, so the saved
-contexts survive a ``clk`` reset, except a context whose SAVE the reset
-interrupts, which is undefined afterwards.
+``CMD_DONE`` is set when it ends. The SRAMs are not reset, and the saved
+contexts survive a ``clk`` reset. A context whose SAVE a ``clk`` reset
+interrupts is undefined afterwards, as is a context not saved since power-up.
+A LOAD takes the stored words as they are.
 
 
 7  Clocks, Resets and Modes
@@ -316,25 +318,30 @@ three-flop synchronizer into ``pclk``. The interrupt is a level from the
 ``clk`` domain that passes a two-flop synchronizer into ``pclk``. The
 acknowledge of a write that clears a status bit is raised only after the
 ``clk``-side interrupt level has been recomputed from the cleared status, and
-its synchronizer is one flop longer than that of ``irq``, so ``irq`` has fallen
-when the access completes.
+its synchronizer is one flop longer than that of ``irq``. When no other enabled
+bit is set, ``irq`` has therefore fallen by the time the access completes.
 
 7.2  Resets
 -----------
 
 Each clock has its own active-low reset, ``rst_n`` for ``clk`` and
 ``presetn`` for ``pclk``. Each is asserted asynchronously and released through
-a two-flop reset synchronizer of its own domain. All other flip-flops take the
+a two-flop reset synchronizer of its domain. All other flip-flops take the
 synchronized reset synchronously, because the kit's scan flip-flops have no
 asynchronous reset. Every clock gate is forced open while its domain's
 synchronized reset is asserted, so that each register with a reset value takes
 it. Both clocks must therefore run during reset. A reset pulse of any width
 holds the synchronized reset for at least two edges of its clock after release.
 
-The ``pclk`` side watches ``rst_n`` through its own two-flop synchronizer,
-asserted asynchronously, so it sees a ``clk`` reset pulse of any width. The
-``clk`` side takes a request after its reset only once it has seen the request
-low. No port accepts a transfer while the logic behind it is in reset.
+The ``pclk`` side watches ``rst_n`` through a separate two-flop synchronizer,
+asserted asynchronously, so it sees a ``clk`` reset pulse of any width. While
+it shows the ``clk`` domain in reset, the slave ends each access but ID with an
+error and raises no request. The request synchronizer in ``clk`` and the
+acknowledge synchronizer in ``pclk`` both reset to 1. After either reset a side
+therefore waits until it has seen the other side's signal low, and the ``clk``
+side also needs the request to have been low since its reset ended. No access
+is lost or repeated unseen this way, and no port accepts a transfer while the
+logic behind it is in reset.
 
 The effect of each reset asserted alone is given below.
 
@@ -349,7 +356,7 @@ Kept                        SRAM contents (context store and history       all o
 Samples and decisions       ignored while in reset, silent drops for the   unaffected
                             first D edges after release
 Update bus                  all zero while in reset                        unaffected
-APB                         ID served, every other access ends in its      no transfer completes while in reset
+APB                         ID served, any other access ends in its        no transfer completes while in reset
                             first access cycle with ``apb_pslverr``
 Access in flight            ends at once with ``apb_pslverr``              abandoned, and has taken effect once or not at
                                                                            all in the ``clk`` domain
@@ -414,7 +421,7 @@ carry no shapes of the block, and no signal is routed above M7. Macro grids
 join the SRAMs' M4 supply pins with M5. Static IR drop stays within 2% of each
 rail at the sign-off workload, with 3 mW for the history macro and 1 mW for
 each context macro. This 2% is the block's share, and the chip's grid above M7
-has its own.
+has a separate one.
 
 The ``clk`` tree is driven from its south pin to a root near the centre of the
 core. The SRAM clock pins are on the register tree, not on a separate macro
@@ -460,11 +467,12 @@ placed cells, about 5,200 of them flip-flops. With scan flip-flops of
 0.365 um² (``SDFHx1``) and 0.086 um² on average for the other cells, between a
 NAND2 and a full adder, the standard cells take about 5,580 um². The five
 macros take 3,090 um² (one 8.36 by 33.60 um and four 16.72 by 42.00 um). At 54%
-utilization, counted as standard cells and macros over the core, the core is
+utilization, counted as standard cells and macros over the core, the core area
+is::
 
     A = (5,580 + 3,090) / 0.54 = 16,050 um²
 
-and at aspect 1.4 its height is sqrt(A / 1.4) = 107 um and its width 150 um.
+At aspect 1.4 its height is sqrt(A / 1.4) = 107 um and its width 150 um.
 These figures rest on the cell estimate and are replaced by the first
 synthesized netlist with scan. The trial figures of each run are kept in
 ``runs/``.
@@ -491,7 +499,7 @@ cycles, against the limit of 12. The two spare cycles are held for the
 multipliers and the merge and are spent only on evidence from placed timing. At
 4 samples per cycle the sustained rate is 4.0 GS/s, which equals the bound, so
 the steady part of the throughput workload presents a sample group and a
-decision group in every cycle.
+decision group in each cycle.
 
 11.4  MAE loop gain
 -------------------
@@ -506,19 +514,20 @@ This loop is stable for 0 < K < 2 cos(6 pi / 13) = 0.241. At the lower bound
 ``mu_mae = 5`` and four lanes, K = 0.125, a margin of 1.9. At ``mu_mae = 4``,
 K = 0.25 and the MAE oscillates with growing amplitude. The rounding of the step
 leaves a dead band, so the MAE settles within 2^(mu_mae - 1) - 1 LSBs of
-``|w| * 2^12``. With a constant ``|w|``, four lanes on one row and
-``mu_mae = 5``, the loop above overshoots by 31% and stays within that band
-after about 140 writes. The saturation of the MAE to [0, 2^19 - 1] keeps a
-negative value from reaching the detector.
+``|w| * 2^12``. With ``|w|`` held at 0.25, four lanes on one row and
+``mu_mae = 5``, the loop above overshoots by 31%, stays within 3 LSBs of the
+update bus (2^-8) after 37 writes and reaches the dead band after about 120.
+The saturation of the MAE to [0, 2^19 - 1] keeps a negative value from
+reaching the detector.
 
 11.5  Pins and edge budgets
 ---------------------------
 
 The block has 408 signal pins. The west edge carries 38 (samples and
 decisions), the east edge 250 (update bus) and the south edge 120 (APB,
-interrupt, clocks, resets and scan). On the east edge, 107 um long, the pins
-are on M4 at about 0.43 um, one for every nine M4 tracks, and the south edge,
-150 um long, has one pin for every 26 M5 tracks.
+interrupt, clocks, resets and scan). The east pins are 0.43 um apart on the
+107 um edge, about nine tracks of 48 nm for each pin on a single layer. The
+south edge, 150 um long, has about 26 such tracks for each pin.
 
 The setup budgets at the ports follow from the 1.0 ns period, the port delays
 and the 30 ps setup uncertainty, as listed below. L is the clock insertion
@@ -542,11 +551,12 @@ buffers at the west inputs provide.
 11.6  Memory depths
 -------------------
 
-The history buffer holds 256 slots. ``DECISION_DELAY`` of at most 250 keeps a
-slot from being overwritten before its decisions arrive, with six slots to
-spare for the write staging and the read issued a cycle ahead. A delay of at
-least 4 keeps that read clear of the word being written. The context store
-holds 256 words, 8 for each of the 32 contexts, which is exactly the depth of
+The history buffer holds 256 slots. A ``DECISION_DELAY`` of at most 250 keeps
+a slot from being overwritten before its decision group has read it, because
+the valid bit and the samples are looked up two edges and one edge ahead of
+that group. A delay of at least 4 keeps these reads behind the write of the
+same slot, which follows the sample group by one edge. The context store
+holds 256 words, 8 for each of the 32 contexts, which is the full depth of
 ``fakeram_256x64``. Of the 256 bits of a word, two rows take 200 and the
 target takes 60 of the 112 spare bits of the first two words.
 
