@@ -54,7 +54,7 @@ module npml_apb #(
         .reset      (preset)
     );
 
-    // Core reset as seen from pclk; asserted asynchronously so that a pulse of any width is caught
+    // Core reset as seen from pclk, asserted asynchronously so that a pulse of any width is caught
     npml_reset_sync #(
         .STAGES (2)
     ) u_core_reset_watch (

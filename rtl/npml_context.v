@@ -122,7 +122,7 @@ module npml_context #(
     wire [99:0]  odd_row;
     wire [39:0]  word_target;
 
-    // A load reads word w in step 2w; a save writes SRAM 0 in step 2w and the rest in step 2w+1
+    // A load reads word w in step 2w. A save writes SRAM 0 in step 2w and the others in step 2w+1.
     assign load_read   = loading & !step[0] & (step < 2 * WORDS);
     assign ram_enable  = {{3{load_read | (saving & step[0])}}, load_read | (saving & !step[0])};
     assign ram_address = {context_id, step[3:1]};
