@@ -75,6 +75,7 @@ set apb_inputs   [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pw
 set apb_outputs  [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set interrupt    [get_ports irq]
 set resets       [get_ports {rst_n presetn}]
+set test_controls [get_ports {scan_en test_mode}]
 
 # Chains 0 to 14 shift on clk and chain 15 on pclk.
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
@@ -114,6 +115,14 @@ set_input_delay  {*}$apb_edge -max 4000 [concat $apb_inputs $apb_scan_in]
 set_input_delay  {*}$apb_edge -min 0    [concat $apb_inputs $apb_scan_in]
 set_output_delay {*}$apb_edge -max 4000 [concat $apb_outputs $interrupt $apb_scan_out]
 set_output_delay {*}$apb_edge -min 0    [concat $apb_outputs $interrupt $apb_scan_out]
+
+# In layout the scan controls are free, with the share of the period that the
+# scan ports have, so that their buffer trees are timed. pclk registers see
+# them through the clk to pclk bound below.
+if {$mode eq "layout"} {
+    set_input_delay {*}$core_edge -max 400 $test_controls
+    set_input_delay {*}$core_edge -min 0   $test_controls
+}
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings
