@@ -118,8 +118,23 @@ set y [expr {$core_lly + ($context_row_bottom - $core_lly - $height) / 2}]
 set y [expr {$core_lly + round(($y - $core_lly) / $row_height) * $row_height}]
 place_macro -macro_name $history -location [list $core_llx $y] -orientation $history_orient
 
+# Each macro lies inside the core and clear of the others.
+set boxes {}
 foreach name [concat $contexts $histories] {
-    [$block findInst $name] setPlacementStatus LOCKED
+    set inst [$block findInst $name]
+    $inst setPlacementStatus LOCKED
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "floorplan: $name lies outside the core"
+    }
+    foreach other $boxes {
+        if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] &&
+            [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+            error "floorplan: $name overlaps another macro"
+        }
+    }
+    lappend boxes $box
 }
 
 # ----------------------------------------------------------------------------

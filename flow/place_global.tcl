@@ -9,5 +9,6 @@ source $::env(FLOW_DIR)/open.tcl
 buffer_ports -inputs -outputs
 
 global_placement -timing_driven -routability_driven -density $place_density
+global_connect
 
 write_db $build/4_global.odb

@@ -203,4 +203,31 @@ dict for {chain order} $chains {
 close $report
 puts "scan_stitch: [llength $first_stages] registers take data from the other domain, none ends a chain"
 
+global_connect
+
+# ----------------------------------------------------------------------------
+# Stage checks
+# ----------------------------------------------------------------------------
+
+# Every endpoint, the scan inputs too, is timed in the layout mode.
+with_output_to_variable setup_report {
+    check_setup -verbose -unconstrained_endpoints -generated_clocks -loops
+}
+file mkdir $build/reports/place
+set report [open $build/reports/place/check_setup.rpt w]
+puts $report $setup_report
+close $report
+if {[regexp {There (are|is) \d+ } $setup_report]} {
+    error "scan_stitch: check_setup is not clean, see reports/place/check_setup.rpt"
+}
+
+# Every cell, the new buffers too, is on both supplies.
+foreach inst [$block getInsts] {
+    foreach pin [$inst getITerms] {
+        if {[$pin getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+            error "scan_stitch: [$inst getName]/[[$pin getMTerm] getName] has no supply"
+        }
+    }
+}
+
 write_db $build/5_stitch.odb
