@@ -31,7 +31,7 @@ module npml_coef_file #(
     input  wire [15:0]             lane_read_row,
     output wire [399:0]            lane_read_data,
     input  wire [15:0]             east_read_row,
-    output wire [399:0]            east_read_data,
+    output wire [219:0]            east_read_data,
 
     input  wire [3:0]              maint_read_row,
     output wire [99:0]             maint_read_data,
@@ -65,6 +65,7 @@ module npml_coef_file #(
     // ------------------------------------------------------------------------
 
     wire [99:0]            row_value [0:15];
+    wire [54:0]            row_high [0:15];
     wire [CONDITIONS-1:0]  row_saturate;
 
     genvar r;
@@ -178,12 +179,17 @@ module npml_coef_file #(
             end
 
             assign row_value[r] = {mae_value, field[3].value, field[2].value, field[1].value, field[0].value};
+
+            // The update bus rounds to 10 bits, so the east ports read bits 19:9
+            assign row_high[r] = {mae_value[19:9], field[3].value[19:9], field[2].value[19:9],
+                                  field[1].value[19:9], field[0].value[19:9]};
             assign row_saturate[r] = |field_saturate;
         end
 
         // Missing rows read as zero
         for (r = CONDITIONS; r < 16; r = r + 1) begin : absent
             assign row_value[r] = 100'd0;
+            assign row_high[r]  = 55'd0;
         end
     endgenerate
 
@@ -194,7 +200,7 @@ module npml_coef_file #(
     generate
         for (s = 0; s < 4; s = s + 1) begin : read
             assign lane_read_data[100*s +: 100] = row_value[lane_read_row[4*s +: 4]];
-            assign east_read_data[100*s +: 100] = row_value[east_read_row[4*s +: 4]];
+            assign east_read_data[55*s +: 55] = row_high[east_read_row[4*s +: 4]];
         end
     endgenerate
 
