@@ -129,19 +129,10 @@ module npml_lane #(
                  + (bit_prev3 ? tap3 : -tap3)
                  - 22'sd512;
 
-    reg                s2_bit;
     reg         [2:0]  s2_prev_bits;
     reg         [7:0]  s2_sample;
     reg  signed [21:0] s2_ideal;
     reg         [3:0]  s2_cond;
-
-    // The decided bit is history for the next group, so it takes the reset
-    always @(posedge s2_clk) begin
-        if (reset)
-            s2_bit <= 1'b0;
-        else
-            s2_bit <= bit_now;
-    end
 
     always @(posedge s2_clk) begin
         s2_prev_bits <= {bit_prev3, bit_prev2, bit_prev1};
@@ -150,7 +141,6 @@ module npml_lane #(
         s2_cond      <= cond;
     end
 
-    assign bit_last = s2_bit;
     assign row_cond = s2_cond;
 
     // ------------------------------------------------------------------------
@@ -331,14 +321,8 @@ module npml_lane #(
         end
     endgenerate
 
-    wire [11:0] error_magnitude;
-
-    assign error_magnitude = s3_error[11] ? -s3_error : s3_error;
-
     reg [32:0] s4_sum;
     reg [32:0] s4_carry;
-    reg [11:0] s4_magnitude;
-    reg        s4_negative;
     reg [3:0]  s4_cond;
     reg [2:0]  s4_target_negative;
     reg [19:0] s4_mae;
@@ -346,8 +330,6 @@ module npml_lane #(
     always @(posedge s4_clk) begin
         s4_sum             <= node[NODES-2];
         s4_carry           <= node[NODES-1];
-        s4_magnitude       <= error_magnitude;
-        s4_negative        <= s3_error[11];
         s4_cond            <= s3_cond;
         s4_target_negative <= s3_target_negative;
         s4_mae             <= s3_row[99:80];
@@ -364,16 +346,12 @@ module npml_lane #(
     assign accumulator = s4_sum + s4_carry;
 
     reg [12:0] s5_whitened;
-    reg [11:0] s5_magnitude;
-    reg        s5_negative;
     reg [3:0]  s5_cond;
     reg [2:0]  s5_target_negative;
     reg [19:0] s5_mae;
 
     always @(posedge s5_clk) begin
         s5_whitened        <= accumulator[32:20];
-        s5_magnitude       <= s4_magnitude;
-        s5_negative        <= s4_negative;
         s5_cond            <= s4_cond;
         s5_target_negative <= s4_target_negative;
         s5_mae             <= s4_mae;
@@ -401,8 +379,6 @@ module npml_lane #(
     reg        s6_whitened_negative;
     reg        s6_difference_negative;
     reg [21:0] s6_difference;
-    reg [11:0] s6_magnitude;
-    reg        s6_negative;
     reg [3:0]  s6_cond;
     reg [2:0]  s6_target_negative;
 
@@ -410,23 +386,55 @@ module npml_lane #(
         s6_whitened_negative   <= whitened[9];
         s6_difference_negative <= mae_difference[22];
         s6_difference          <= mae_difference_magnitude;
-        s6_magnitude           <= s5_magnitude;
-        s6_negative            <= s5_negative;
         s6_cond                <= s5_cond;
         s6_target_negative     <= s5_target_negative;
     end
 
-    assign magnitude_now  = s6_magnitude;
-    assign negative_now   = s6_negative;
 
     // ------------------------------------------------------------------------
-    // Errors of the previous group
+    // History for the other lanes
     // ------------------------------------------------------------------------
 
-    // Lanes 1 to 3 keep their error of the last processed group, which the
-    // lanes below them use across the group boundary. Lane 0's is never read.
+    // The lanes above this one take its error magnitude in S6. Lane 3 has
+    // none above it.
+    generate
+        if (LANE < 3) begin : forward
+            reg [11:0] s4_magnitude;
+            reg        s4_negative;
+            reg [11:0] s5_magnitude;
+            reg        s5_negative;
+            reg [11:0] s6_magnitude;
+            reg        s6_negative;
+
+            always @(posedge s4_clk) begin
+                s4_magnitude <= s3_error[11] ? -s3_error : s3_error;
+                s4_negative  <= s3_error[11];
+            end
+
+            always @(posedge s5_clk) begin
+                s5_magnitude <= s4_magnitude;
+                s5_negative  <= s4_negative;
+            end
+
+            always @(posedge s6_clk) begin
+                s6_magnitude <= s5_magnitude;
+                s6_negative  <= s5_negative;
+            end
+
+            assign magnitude_now = s6_magnitude;
+            assign negative_now  = s6_negative;
+        end else begin : no_forward
+            assign magnitude_now = 12'd0;
+            assign negative_now  = 1'b0;
+        end
+    endgenerate
+
+    // Lanes 1 to 3 keep the bit and the error of the last processed group,
+    // which the lanes below them use across the group boundary. The history
+    // is cleared by reset.
     generate
         if (LANE > 0) begin : history
+            reg        s2_bit;
             reg [11:0] s3_error_last;
             reg [11:0] s4_magnitude_last;
             reg        s4_negative_last;
@@ -434,6 +442,13 @@ module npml_lane #(
             reg        s5_negative_last;
             reg [11:0] s6_magnitude_last;
             reg        s6_negative_last;
+
+            always @(posedge s2_clk) begin
+                if (reset)
+                    s2_bit <= 1'b0;
+                else
+                    s2_bit <= bit_now;
+            end
 
             always @(posedge s3_clk) begin
                 if (reset)
@@ -457,10 +472,12 @@ module npml_lane #(
                 s6_negative_last  <= s5_negative_last;
             end
 
+            assign bit_last       = s2_bit;
             assign error_last     = s3_error_last;
             assign magnitude_last = s6_magnitude_last;
             assign negative_last  = s6_negative_last;
         end else begin : no_history
+            assign bit_last       = 1'b0;
             assign error_last     = 12'd0;
             assign magnitude_last = 12'd0;
             assign negative_last  = 1'b0;
