@@ -321,15 +321,17 @@ module npml_lane #(
         end
     endgenerate
 
-    reg [32:0] s4_sum;
-    reg [32:0] s4_carry;
+    // The carry row's four low bits are always zero, so the sum row's four
+    // low bits can never carry upward and are dropped
+    reg [32:4] s4_sum;
+    reg [32:4] s4_carry;
     reg [3:0]  s4_cond;
     reg [2:0]  s4_target_negative;
     reg [19:0] s4_mae;
 
     always @(posedge s4_clk) begin
-        s4_sum             <= node[NODES-2];
-        s4_carry           <= node[NODES-1];
+        s4_sum             <= node[NODES-2][32:4];
+        s4_carry           <= node[NODES-1][32:4];
         s4_cond            <= s3_cond;
         s4_target_negative <= s3_target_negative;
         s4_mae             <= s3_row[99:80];
@@ -340,7 +342,7 @@ module npml_lane #(
     // ------------------------------------------------------------------------
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [32:0] accumulator;
+    wire [32:4] accumulator;
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign accumulator = s4_sum + s4_carry;
