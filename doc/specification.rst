@@ -417,8 +417,9 @@ in the Danderyd-NPML Interface, section 1.
 
 The grid has M1 and M2 rails along the rows, M5 and M6 straps, and M7 straps
 that form the block's supply pins, where the chip's M8 grid lands. M8 and M9
-carry no shapes of the block, and no signal is routed above M7. Macro grids
-join the SRAMs' M4 supply pins with M5. Static IR drop stays within 2% of each
+carry no shapes of the block, and no signal is routed above M7. The M5 straps
+run on over the SRAMs, whose obstructions stop at M4, and join their M4 supply
+pins through vias. Static IR drop stays within 2% of each
 rail at the sign-off workload, with 3 mW for the history macro and 1 mW for
 each context macro. This 2% is the block's share, and the chip's grid above M7
 has a separate one.
