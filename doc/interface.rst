@@ -279,7 +279,7 @@ Bit    Field       Access  Set when                                             
 =====  ==========  ======  =====================================================  =======================
 0      ALIGN_ERR   W1C     a decision group taken at edge t is dropped as an      t + 1
                            alignment error
-1      SAT         W1C     an LMS update saturated a row field or a target tap    E9
+1      SAT         W1C     an LMS update saturated a row field or a target tap    E10
 2      CMD_DONE    W1C     a LOAD, SAVE or REFRESH ended                          the edge ``BUSY`` falls
 8      BUSY        RO      a command runs                                         A of the CMD write
 =====  ==========  ======  =====================================================  =======================
@@ -305,7 +305,7 @@ Op       Command     Action
 
 ALIGN_COUNT counts alignment errors in bits [15:0] and stops at 0xFFFF. It
 counts at the same edge as ``ALIGN_ERR`` is set. ADAPT_COUNT counts adapted
-samples in bits [31:0] and wraps. It adds 4 at E9 of each group whose LMS
+samples in bits [31:0] and wraps. It adds 4 at E10 of each group whose LMS
 update wrote rows or the target at E8. A write of any value clears either
 counter at A.
 
