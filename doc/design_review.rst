@@ -113,7 +113,8 @@ are named by their ``+test`` argument.
      - The map takes two 32-bit writes, and about 20 cycles adapt with half a
        new map.
      - minor
-     - Map writes only while adaptation is disabled.
+     - Map writes only while adaptation is disabled (Danderyd-NPML
+       Interface, section 5.4).
      - ``+test=registers``, map write with adaptation enabled
    * - R12
      - ``irq`` can still be high in the cycle after the write that cleared it

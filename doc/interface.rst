@@ -82,9 +82,9 @@ gap in either stream                            nothing changes, the lane histor
 ==============================================  ========================================================
 
 At an edge without ``smp_valid`` the slot of that edge is marked empty, so a
-decision group that meets a gap in the sample stream is an alignment error. A stream that
-stops and restarts keeps its pairing, because pairing follows the slot
-position alone.
+decision group that meets a gap in the sample stream is an alignment error. A
+stream that stops and restarts keeps its pairing, because pairing follows the
+slot position alone.
 
 
 3  Update Bus
@@ -120,7 +120,7 @@ row or target write takes place and in each cycle in which a command runs.
 4  APB
 ======
 
-The APB slave follows APB3 with 32-bit data and no wait-state limit.
+The APB slave follows APB3 with 32-bit data.
 ``apb_pready`` stays low until the transfer ends, and ``apb_prdata`` and
 ``apb_pslverr`` are valid in the cycle with ``apb_pready`` high. The slave
 starts a transfer at the ``pclk`` edge that samples its setup phase (P0), and
