@@ -60,12 +60,14 @@ set core_height [expr {(sqrt(pow($core_margin * ($core_aspect - 1), 2) + $core_a
                         - $core_margin * ($core_aspect - 1)) / $core_aspect}]
 set rows        [expr {int($core_height / $row_height)}]
 set core_height [expr {$rows * $row_height}]
-set core_width  [expr {$core_aspect * ($core_height + 2 * $core_margin) - 2 * $core_margin}]
-set sites       [expr {int($core_width / $site_width)}]
-
-initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
+set sites       [expr {int(($core_aspect * ($core_height + 2 * $core_margin) - 2 * $core_margin) / $site_width)}]
+set core_width  [expr {$sites * $site_width}]
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $tracks
-align_tracks
 
 set core     [$block getCoreArea]
 set core_llx [expr {double([$core xMin]) / $dbu}]
