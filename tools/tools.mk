@@ -5,4 +5,5 @@
 SYNTHESIZE   = gatesyn tools/synth.tcl
 LAYOUT       = laypnr -no_splash -exit
 SIMULATE     = poppy sim
+REFERENCE    = gatesyn ref
 PROVE        = eqcheck --config
