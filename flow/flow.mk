@@ -94,6 +94,10 @@ $(BUILD)/place_detail.sum: $(BUILD)/5_stitch.odb FORCE
 $(BUILD)/6_placed.odb $(BUILD)/placed.def &: $(BUILD)/place_detail.sum
 	$(call run_stage,place_detail)
 
+# Netlists of the placed design, in full and without the scan outputs
+$(BUILD)/placed.v $(BUILD)/placed_func.v &: $(BUILD)/6_placed.odb flow/netlist.tcl flow/settings.tcl
+	$(call run_stage,netlist)
+
 # ----------------------------------------------------------------------------
 # Picture and checks
 # ----------------------------------------------------------------------------
@@ -102,7 +106,7 @@ $(BUILD)/placed.png: $(BUILD)/placed.def flow/image.tcl
 	BUILD_DIR=$(abspath $(BUILD)) FLOW_DIR=$(CURDIR)/flow QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit flow/image.tcl > $(BUILD)/image.log 2>&1 || { tail -20 $(BUILD)/image.log; exit 1; }
 
-.PHONY: synth floorplan grid scan place_global stitch place image check-floorplan
+.PHONY: synth floorplan grid scan place_global stitch place netlist image check-floorplan
 
 synth:        $(BUILD)/synth/npml.v
 floorplan:    $(BUILD)/1_floorplan.odb
@@ -111,6 +115,7 @@ scan:         $(BUILD)/3_scan.odb
 place_global: $(BUILD)/4_global.odb
 stitch:       $(BUILD)/5_stitch.odb
 place:        $(BUILD)/6_placed.odb $(BUILD)/placed.def
+netlist:      $(BUILD)/placed.v $(BUILD)/placed_func.v
 image:        $(BUILD)/placed.png
 
 # The floorplan and scan targets, held against the placed design
