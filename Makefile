@@ -7,3 +7,11 @@
 include tools/tools.mk
 include flow/flow.mk
 include tools/equivalence.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : integration checks run on every landing
+# ============================================================================
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+# Each step runs to its end and is counted, so one failure does not hide the rest.
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -25 "$log" | sed 's/^/      /'
+    fi
+}
+
+
+# ----------------------------------------------------------------------------
+# Function checks, beside the flow
+# ----------------------------------------------------------------------------
+
+( signoff run signoff/npml.toml -j 6 --only lock,design,bench,mutants \
+      --out build/signoff/ci-function > build/ci/function.log 2>&1
+  echo $? > build/ci/function.status ) &
+function_job=$!
+
+# ----------------------------------------------------------------------------
+# Flow through placement, floorplan targets, equivalence
+# ----------------------------------------------------------------------------
+
+step flow             make place THREADS=8 CPUS=0-7
+step check-floorplan  make check-floorplan
+step equivalence      make equivalence
+export SIGNOFF_LOG=build/ci/early-verdict.log
+step early            bash -c "signoff run signoff/npml.toml -j 8 --early build/npml/placed.def \
+                          --out build/signoff/ci-early | tee $SIGNOFF_LOG; \
+                          grep -q '^SIGNOFF PARTIAL' $SIGNOFF_LOG"
+
+# ----------------------------------------------------------------------------
+# Function checks, collected
+# ----------------------------------------------------------------------------
+
+wait $function_job
+start=$SECONDS
+if [ "$(cat build/ci/function.status 2>/dev/null)" = 0 ] \
+   && grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' build/ci/function.log; then
+    passed=$((passed + 1))
+    echo "PASS  function"
+else
+    failed=$((failed + 1))
+    failures="$failures function"
+    echo "FAIL  function, last lines of build/ci/function.log:"
+    tail -25 build/ci/function.log | sed 's/^/      /'
+fi
+grep '^\(PASS\|FAIL\|OPEN\|SIGNOFF\)\|^ *fail' build/ci/function.log | sed 's/^/      /'
+
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
