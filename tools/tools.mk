@@ -7,3 +7,13 @@ LAYOUT       = laypnr -no_splash -exit
 SIMULATE     = poppy sim
 REFERENCE    = gatesyn ref
 PROVE        = eqcheck --config
+
+# Simulation of a bench: $(call simulate,TOP,FILES)
+simulate        = $(SIMULATE) --top $(1) $(2)
+
+# The same with every register of MODULE from a random two-state start:
+# $(call simulate_random,TOP,FILES,MODULE,SEED)
+simulate_random = $(SIMULATE) --two-state=random:$(4) --two-state-module $(3) --top $(1) $(2)
+
+# Netlists run on the kit's cell models without their timing
+simulate_cells  = $(SIMULATE) -nospecify --top $(1) $(2)
