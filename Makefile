@@ -7,6 +7,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include tools/equivalence.mk
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

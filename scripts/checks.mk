@@ -1,0 +1,106 @@
+# ----------------------------------------------------------------------------
+# checks.mk : own checks of npml beside sign-off
+# ----------------------------------------------------------------------------
+
+CHECKS        = $(BUILD)/checks
+CHECK_CPUS   ?= 8-11
+CHECK_PINNED  = taskset -c $(CHECK_CPUS)
+KIT_MODELS    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_SEQ       = $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+KIT_CELLS     = $(addprefix $(KIT_MODELS)/asap7sc7p5t_,AO_RVT_TT_201020.v OA_RVT_TT_201020.v \
+                    INVBUF_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
+SRAM_MODELS   = rtl/macros/fakeram_256x64.v rtl/macros/fakeregfile_128x64.v
+CHECK_DEF    ?= $(BUILD)/placed.def
+
+# Checks judge the files as they are and build nothing. One that lacks an
+# input fails.
+define need_files
+	@for file in $(1); do \
+	    test -f $$file || { echo "$(2): missing $$file"; echo "FAIL: $(2)"; exit 1; }; \
+	done
+endef
+
+.PHONY: checks check-fourstate check-scan check-utilization check-vt
+
+checks: check-fourstate check-scan check-utilization check-vt
+
+# ----------------------------------------------------------------------------
+# Four-state run after reset
+# ----------------------------------------------------------------------------
+
+FOURSTATE_DIR    = $(CHECKS)/fourstate
+FOURSTATE_RTL   ?= $(RTL) $(SRAM_MODELS)
+FOURSTATE_FILES  = tests/fourstate_tb.sv $(FOURSTATE_RTL) $(KIT_SEQ)
+FOURSTATE_SEEDS ?= 1 2 3
+
+# An unknown clock gate enable clocks its registers in four states, which
+# hides a gate that stays shut in reset. Runs from random register states
+# show it, and must give the outputs of the four-state run.
+check-fourstate:
+	$(call need_files,$(FOURSTATE_FILES),fourstate)
+	@rm -rf $(FOURSTATE_DIR) && mkdir -p $(FOURSTATE_DIR)
+	@$(CHECK_PINNED) $(call simulate,fourstate_tb,$(FOURSTATE_FILES)) \
+	    > $(FOURSTATE_DIR)/four_state.log 2>&1; echo $$? > $(FOURSTATE_DIR)/four_state.status
+	@for seed in $(FOURSTATE_SEEDS); do \
+	    $(CHECK_PINNED) $(call simulate_random,fourstate_tb,$(FOURSTATE_FILES),$(TOP),$$seed) \
+	        > $(FOURSTATE_DIR)/random_$$seed.log 2>&1; echo $$? > $(FOURSTATE_DIR)/random_$$seed.status; \
+	done
+	@bash scripts/fourstate_verdict.sh $(FOURSTATE_DIR) four_state $(addprefix random_,$(FOURSTATE_SEEDS))
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+
+SCAN_DIR      = $(CHECKS)/scan
+SCAN_NETLIST ?= $(BUILD)/placed.v
+SCAN_CHAINS  ?= $(BUILD)/scan_chains.txt
+
+# The kit has Verilog models of its RVT cells alone, and the other flavours
+# have the same functions, so a copy of the netlist names RVT cells. Taps,
+# fill and decaps have no model and no logic.
+check-scan:
+	$(call need_files,$(SCAN_NETLIST) $(SCAN_CHAINS) $(KIT_CELLS) $(SRAM_MODELS),scan)
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	@sed -E -e 's/_ASAP7_75t_(SL|L) /_ASAP7_75t_R /' \
+	    -e '/^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* +[^ ]+ +\( *\);$$/d' \
+	    $(SCAN_NETLIST) > $(SCAN_DIR)/netlist.v
+	@flops=$$(grep -cE '^ *SDFH[A-Za-z0-9]*_ASAP7_75t_R ' $(SCAN_DIR)/netlist.v); \
+	chains=$$(awk '$$1 == "chain" { printf "+length%s=%s ", $$2, $$4; if ($$3 == "pclk") printf "+pclk%s=1 ", $$2 }' \
+	    $(SCAN_CHAINS)); \
+	$(CHECK_PINNED) $(call simulate_cells,scan_tb,tests/scan_tb.sv $(SCAN_DIR)/netlist.v $(KIT_CELLS) $(SRAM_MODELS)) \
+	    +flops=$$flops $$chains > $(SCAN_DIR)/scan.log 2>&1; \
+	status=$$?; \
+	grep '^scan:' $(SCAN_DIR)/scan.log | sort -k3,3n; \
+	if [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_DIR)/scan.log && ! grep -q 'SCAN FAIL' $(SCAN_DIR)/scan.log; then \
+	    echo "PASS: scan, $(SCAN_NETLIST)"; \
+	else \
+	    tail -5 $(SCAN_DIR)/scan.log; echo "FAIL: scan, $(SCAN_NETLIST), log in $(SCAN_DIR)/scan.log"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Utilization and Vt mix of the layout
+# ----------------------------------------------------------------------------
+
+CHECK_LAYOUT_ENV = FLOW_DIR=$(CURDIR)/flow DEF=$(abspath $(CHECK_DEF))
+
+check-utilization:
+	$(call need_files,$(CHECK_DEF),utilization)
+	@mkdir -p $(CHECKS)
+	@$(CHECK_LAYOUT_ENV) $(CHECK_PINNED) openroad -no_splash -exit scripts/check_utilization.tcl \
+	    > $(CHECKS)/utilization.log 2>&1; \
+	status=$$?; \
+	grep -E '^(pass|FAIL|PASS|utilization)' $(CHECKS)/utilization.log; \
+	grep -q '^PASS: utilization' $(CHECKS)/utilization.log && [ $$status -eq 0 ] || \
+	    { grep -q '^FAIL' $(CHECKS)/utilization.log || tail -5 $(CHECKS)/utilization.log; \
+	      echo "FAIL: utilization, log in $(CHECKS)/utilization.log"; exit 1; }
+
+check-vt:
+	$(call need_files,$(CHECK_DEF),vt mix)
+	@mkdir -p $(CHECKS)
+	@$(CHECK_LAYOUT_ENV) $(CHECK_PINNED) openroad -no_splash -exit scripts/check_vt.tcl \
+	    > $(CHECKS)/vt.log 2>&1; \
+	status=$$?; \
+	grep -E '^(pass|FAIL|PASS|vt:)' $(CHECKS)/vt.log; \
+	grep -q '^PASS: vt mix' $(CHECKS)/vt.log && [ $$status -eq 0 ] || \
+	    { grep -q '^FAIL' $(CHECKS)/vt.log || tail -5 $(CHECKS)/vt.log; \
+	      echo "FAIL: vt mix, log in $(CHECKS)/vt.log"; exit 1; }
