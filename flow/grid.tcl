@@ -38,11 +38,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
 # ----------------------------------------------------------------------------
 
 # The SRAMs' supply pins run on M4; the M5 straps over them take the vias.
+# The core grid already joins M5 to M7 over the SRAMs: a second set of V6
+# cuts from this grid would stand 8 nm from the first.
 define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeregfile_128x64} -voltage_domains Core \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 pdngen
 
