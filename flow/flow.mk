@@ -99,6 +99,54 @@ $(BUILD)/placed.v $(BUILD)/placed_func.v &: $(BUILD)/6_placed.odb flow/netlist.t
 	$(call run_stage,netlist)
 
 # ----------------------------------------------------------------------------
+# Clock tree and routing stages
+# ----------------------------------------------------------------------------
+
+TREE_COMMON   = flow/clocks.tcl $(STAGE_COMMON)
+
+$(BUILD)/cts.sum: $(BUILD)/6_placed.odb FORCE
+	$(call stamp,$(BUILD)/6_placed.odb flow/cts.tcl $(TREE_COMMON))
+$(BUILD)/7_cts.odb: $(BUILD)/cts.sum
+	$(call run_stage,cts)
+
+$(BUILD)/grt.sum: $(BUILD)/7_cts.odb FORCE
+	$(call stamp,$(BUILD)/7_cts.odb flow/grt.tcl $(TREE_COMMON))
+$(BUILD)/8_grt.odb: $(BUILD)/grt.sum
+	$(call run_stage,grt)
+
+$(BUILD)/route.sum: $(BUILD)/8_grt.odb FORCE
+	$(call stamp,$(BUILD)/8_grt.odb flow/route.tcl $(TREE_COMMON))
+$(BUILD)/9_route.odb: $(BUILD)/route.sum
+	$(call run_stage,route)
+
+FINAL         = $(BUILD)/final
+
+$(BUILD)/final.sum: $(BUILD)/9_route.odb FORCE
+	$(call stamp,$(BUILD)/9_route.odb flow/final.tcl $(TREE_COMMON))
+$(FINAL)/npml.odb $(FINAL)/npml.def $(FINAL)/npml.v &: $(BUILD)/final.sum
+	$(call run_stage,final)
+
+# ----------------------------------------------------------------------------
+# Stream
+# ----------------------------------------------------------------------------
+
+# KLayout reads the LEF paths of its technology file relative to the DEF, so
+# the file is made beside the DEF, from the kit's own.
+STREAM_TECH  := $(call kit_list,stream_tech)
+STREAM_CELLS := $(call kit_list,stream_cells)
+STREAM_EMPTY := $(call kit_list,stream_empty)
+
+$(BUILD)/gds.sum: $(FINAL)/npml.def FORCE
+	$(call stamp,$(FINAL)/npml.def $(STREAM_TECH) $(STREAM_CELLS) $(KIT_LEFS) flow/settings.tcl)
+$(FINAL)/npml.gds: $(BUILD)/gds.sum
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(STREAM_TECH) \
+	    --output $(FINAL)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(FINAL)
+	GDS_ALLOW_EMPTY='$(STREAM_EMPTY)' $(PINNED) klayout -zz -rd design_name=$(TOP) \
+	    -rd in_def=$(FINAL)/npml.def -rd in_files="$(STREAM_CELLS)" -rd seal_file="" \
+	    -rd out_file=$@ -rd tech_file=$(FINAL)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 || { rm -f $@; tail -20 $(BUILD)/gds.log; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Picture and checks
 # ----------------------------------------------------------------------------
 
@@ -106,7 +154,13 @@ $(BUILD)/placed.png: $(BUILD)/placed.def flow/image.tcl
 	BUILD_DIR=$(abspath $(BUILD)) FLOW_DIR=$(CURDIR)/flow QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit flow/image.tcl > $(BUILD)/image.log 2>&1 || { tail -20 $(BUILD)/image.log; exit 1; }
 
+$(BUILD)/routed.png: $(FINAL)/npml.def flow/image.tcl
+	BUILD_DIR=$(abspath $(BUILD)) FLOW_DIR=$(CURDIR)/flow QT_QPA_PLATFORM=offscreen \
+	DEF=$(abspath $(FINAL)/npml.def) IMAGE=$(abspath $@) \
+	openroad -no_splash -exit flow/image.tcl > $(BUILD)/routed_image.log 2>&1 || { tail -20 $(BUILD)/routed_image.log; exit 1; }
+
 .PHONY: synth floorplan grid scan place_global stitch place netlist image check-floorplan
+.PHONY: cts grt route final gds images layout
 
 synth:        $(BUILD)/synth/npml.v
 floorplan:    $(BUILD)/1_floorplan.odb
@@ -117,6 +171,13 @@ stitch:       $(BUILD)/5_stitch.odb
 place:        $(BUILD)/6_placed.odb $(BUILD)/placed.def
 netlist:      $(BUILD)/placed.v $(BUILD)/placed_func.v
 image:        $(BUILD)/placed.png
+cts:          $(BUILD)/7_cts.odb
+grt:          $(BUILD)/8_grt.odb
+route:        $(BUILD)/9_route.odb
+final:        $(FINAL)/npml.odb $(FINAL)/npml.def $(FINAL)/npml.v
+gds:          $(FINAL)/npml.gds
+images:       $(BUILD)/placed.png $(BUILD)/routed.png
+layout:       final gds images
 
 # The floorplan and scan targets, held against the placed design
 check-floorplan: $(BUILD)/placed.def

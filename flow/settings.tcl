@@ -35,6 +35,7 @@ set slow_libs    $corner_libs(SS)
 set fast_libs    $corner_libs(FF)
 
 set rc_script    $kit_dir/setRC.tcl
+set rcx_rules    $kit_dir/rcx_patterns.rules
 set tracks       $kit_dir/openRoad/make_tracks.tcl
 set site         asap7sc7p5t
 set tap_cell     TAPCELL_ASAP7_75t_R
@@ -129,3 +130,49 @@ set clock_layers      M4-M7
 set top_layer         M7
 set setup_margin      0
 set placed_utilization_limit 72
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# LVT buffers keep the insertion delay, and with it the derated share of skew, short.
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_leaf_buffer   BUFx8_ASAP7_75t_L
+set clock_wire_layer    M5
+set clock_cluster_size  24
+
+# Registers on the paths of these ports must arrive within 30 ps of the mean.
+set budget_ports        {smp_* dec_* upd_* apb_* irq scan_in* scan_out*}
+set clock_max_skew      30
+set cts_setup_margin    10
+set hold_margin         10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set routing_adjustment  0.25
+set grt_setup_margin    5
+
+# Fill of each Vt flavour, since a gap takes the implant of its neighbours.
+set decap_cells         {}
+set filler_cells        {}
+foreach vt $vt_flavours {
+    foreach size {10 6 4 2 1} {
+        lappend decap_cells DECAPx${size}_ASAP7_75t_$vt
+    }
+    lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# A route still open after an hour is stopped and judged as it stands.
+set route_time_limit    3600
+
+# ----------------------------------------------------------------------------
+# Stream
+# ----------------------------------------------------------------------------
+
+# The SRAMs have no layout in the kit and stay empty cells in the GDS.
+set stream_tech         $kit_dir/KLayout/asap7.lyt
+set stream_cells        [lmap vt $vt_flavours { file join $kit_dir gds asap7sc7p5t_28_${vt}_220121a.gds }]
+set stream_empty        {fake.*}
