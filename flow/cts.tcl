@@ -145,7 +145,7 @@ foreach {term net} $macro_clocks {
     set driver [driver_of $best]
     set feed [expr {[is_repeater $driver] ? [[input_of $driver] getNet] : $best}]
     $term connect $feed
-    set name [string map {[ _ ] _ . _} [[$term getInst] getName]]_[[$term getMTerm] getName]
+    set name [regsub -all {[^A-Za-z0-9]+} [[$term getInst] getName]_[[$term getMTerm] getName] _]
     insert_buffer -buffer_cell $clock_leaf_buffer \
         -load_pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] \
         -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
