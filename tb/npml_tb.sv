@@ -252,7 +252,7 @@ module npml_tb;
         report_mismatch("apb_pslverr", 128'(mdl_apb_pslverr), 128'(apb_pslverr));
       if (irq !== mdl_irq)
         report_mismatch("irq", 128'(mdl_irq), 128'(irq));
-      if (mdl_apb_pready && apb_psel && !apb_pwrite && apb_prdata !== mdl_apb_prdata)
+      if (mdl_apb_pready && apb_prdata !== mdl_apb_prdata)
         report_mismatch("apb_prdata", 128'(mdl_apb_prdata), 128'(apb_prdata));
     end
 
@@ -635,8 +635,10 @@ module npml_tb;
     // warm-up: the pairing delay and the adaptation loop
     wait_cycles(bench_delay + 4 * EAST_STAGE);
     measure = 1'b1;
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
     wait_cycles(steady);
     measure = 1'b0;
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
     drain();
     track = 1'b0;
 
@@ -855,7 +857,17 @@ module npml_tb;
     @(negedge clk);
     test_mode = 1'b1;
     stream(SMP_CHANNEL, DEC_ALIGNED, 0);
-    core_reset(3);
+    for (int k = 0; k < 4; k++)
+      fork
+        pulse_core_reset(2 + 5 * k);
+        begin
+          @(posedge rst_n);
+          apb_transfer(1'b0, CTRL, 32'h0, k % 2 == 1);
+          apb_release();
+        end
+      join
+    wait_handshake_idle();
+    bench_delay = 16;
     wait_cycles(30);
     write_expect(CTRL, CTRL_ALL, 1'b0);
     wait_cycles(200);
@@ -1206,6 +1218,19 @@ module npml_tb;
     write_expect(CTRL, 32'h1E, 1'b0);
     drain();
     write_expect(STATUS, 32'h7, 1'b0);
+
+    start_case("align_count_stops_at_ffff");
+    stream(SMP_OFF, DEC_OFF, 0);
+    wait_cycles(bench_delay + 4);
+    write_expect(ALIGN_COUNT, 32'h0, 1'b0);
+    dec_mode = DEC_ALWAYS;
+    wait_cycles(65535 + 40);
+    dec_mode = DEC_OFF;
+    wait_cycles(10);
+    read_expect(ALIGN_COUNT, 32'h0000_FFFF, 1'b0);
+    write_expect(ALIGN_COUNT, 32'h0, 1'b0);
+    read_expect(ALIGN_COUNT, 32'h0, 1'b0);
+    write_expect(STATUS, 32'h1, 1'b0);
 
     start_case("status_bits_and_irq_enables");
     // SAT from a target held at its rail with full steps
@@ -1608,7 +1633,7 @@ module npml_tb;
     start_watch(15);
     wait_cycles(bench_delay + 400);
     watch_on = 1'b0;
-    // |w| is 0.25, so the MAE settles at 64 on the bus (0.25 in steps of 1/64)
+    // |w| is 0.25, so the MAE settles at 64 on the bus (8 fraction bits)
     settle = 0;
     low = 1000;
     high = -1000;
@@ -1769,6 +1794,56 @@ module npml_tb;
   endtask
 
   // ==========================================================================
+  // Run: busy
+  // ==========================================================================
+
+  // With clk slower than pclk a command outlasts the turnaround of the APB handshake
+  task automatic run_busy();
+    int values [5];
+    logic [31:0] data;
+
+    start_case("accesses_while_busy");
+    $display("  clk period %0.1f ns", period_ns);
+    fill_coefficients(2);
+    command(2, 2);
+    fill_coefficients(3);
+    command(2, 3);
+    for (int k = 0; k < 6; k++) begin
+      apb_write(CMD, (k % 2 == 0) ? 32'h0201 : 32'h0302);
+      case (k)
+        0: write_expect(CMD, 32'h3, 1'b1);
+        1: write_expect(row_address(4, 1), 32'h1234, 1'b1);
+        2: read_expect(row_address(4, 1), 32'h0, 1'b1);
+        3: write_expect(TARGET1 + 4, 32'h4321, 1'b1);
+        4: begin
+          apb_read(TARGET1, data);
+          if (!model.busy)
+            report_failure("target read did not meet the command");
+        end
+        default: read_expect(STATUS, 32'h100, 1'b0);
+      endcase
+      if (!model.busy)
+        report_failure("access did not meet the command");
+      wait_command_done();
+    end
+
+    start_case("adaptation_enabled_during_command");
+    stream(SMP_CHANNEL, DEC_ALIGNED, 0);
+    for (int k = 0; k < 3; k++) begin
+      wait_cycles(bench_delay + 20);
+      apb_write(CMD, (k == 1) ? 32'h0202 : 32'h0301);
+      write_expect(CTRL, CTRL_ALL, 1'b0);
+      if (!model.busy)
+        report_failure("CTRL write did not meet the command");
+      wait_cycles(20);
+      write_expect(CTRL, 32'h1E, 1'b0);
+      wait_command_done();
+    end
+    drain();
+    read_back_coefficients();
+  endtask
+
+  // ==========================================================================
   // Final report
   // ==========================================================================
 
@@ -1795,8 +1870,10 @@ module npml_tb;
   real   watchdog_us;
 
   initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 1.0;
+    // a run may slow clk below pclk, so that a command outlasts an APB transfer
+    if (!$value$plusargs("clk_ns=%f", period_ns))
+      if (!$value$plusargs("period_ns=%f", period_ns))
+        period_ns = 1.0;
     pclk_half_ns = 5.0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1868,6 +1945,7 @@ module npml_tb;
       "saturation": run_saturation();
       "review":     run_review();
       "random":     run_random();
+      "busy":       run_busy();
       default: begin
         report_failure({"unknown test ", test_name});
       end
