@@ -31,6 +31,13 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 check_placement
 estimate_parasitics -global_routing
 
+# A layout that misses setup by more than this after repair is not routed on.
+with_output_to_variable slack_text {report_worst_slack -max -digits 1}
+regexp {([-0-9.]+)\s*$} $slack_text -> worst_slack
+if {$worst_slack < $grt_slack_floor} {
+    error "grt: worst setup slack of $worst_slack ps after repair lies below $grt_slack_floor ps"
+}
+
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------

@@ -154,6 +154,7 @@ set hold_margin         10
 
 set routing_adjustment  0.25
 set grt_setup_margin    5
+set grt_slack_floor     -50
 
 # Fill of each Vt flavour, since a gap takes the implant of its neighbours.
 set decap_cells         {}
