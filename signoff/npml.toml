@@ -5,10 +5,13 @@
 include = "signoff/npml.limits.toml"
 design  = "design.json"
 
+[vars]
+build = "build/npml"
+
 [files]
-synth = "build/npml/synth/npml.v"
-def   = "build/npml/final/npml.def"
-gds   = "build/npml/final/npml.gds"
+synth = "$build/synth/npml.v"
+def   = "$build/final/npml.def"
+gds   = "$build/final/npml.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -73,3 +76,57 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the APB slave starts a transfer in its setup phase and raises pready no earlier than the access phase, so penable adds nothing; registers are word-aligned"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.stage*", "u_apb.u_core_reset_watch.stage*"]
+modes  = ["func"]
+reason = "rst_n asserts asynchronously and is released through a two-flop reset synchronizer in each domain that watches it"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb.u_preset_sync.stage*"]
+modes  = ["func"]
+reason = "presetn asserts asynchronously and is released through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.apb_request"]
+stages = 3
+reason = "APB request into clk, four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.apb_ack"]
+stages = 3
+reason = "APB acknowledge into pclk, one flop longer than the irq synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.irq_level"]
+reason = "interrupt level into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.apb_address", "u_apb.apb_write", "u_apb.apb_wdata"]
+reason = "held stable by the APB slave while its request is high, and read by clk only after the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.apb_rdata", "u_regs.apb_slverr"]
+reason = "held stable while the acknowledge is high, and taken by pclk only after the acknowledge has passed its synchronizer"

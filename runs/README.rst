@@ -1,0 +1,45 @@
+..
+   ===========================================================================
+   README.rst : table of layout and sign-off runs
+   ===========================================================================
+
+====================
+npml runs
+====================
+
+1 Run table
+===========
+
+Every run that decided something is listed below with the commit of its
+inputs. Setup is the worst slack at SS with 5% OCV and 30 ps of uncertainty,
+hold the worst at FF. Until the clock tree exists, clocks are ideal. Cells are
+placed standard cells without taps, fill and decap. Area is the design area
+with macros.
+
+.. table:: Runs
+
+   ======= ========= ============= ========= ======= ========= ========== ===== ========== ========
+   Run     Commit    Stage reached Setup ps  TNS ps  Hold ps   Overflow   DRC   Area um2   Cells
+   ======= ========= ============= ========= ======= ========= ========== ===== ========== ========
+   R1      d448113   placed        +8.2      0       -3.7 (1)  --         --    9,634      44,898
+   R2      0753617   placed        +24.8     0       -4.6 (1)  --         --    10,273     50,225
+   E1      0753617   early check   --        --      --        --         --    --         --
+   L2      4b37035   routed, GDS   +19.4     0       +10.1     0 (2)      0     10,454     51,529
+   L2-SO   4b37035   sign-off (3)  +26.8     0       +10.0     --         0     10,454     51,529
+   S1      6f04947   sign-off      +26.8     0       +10.0     --         0     10,454     51,529
+   ======= ========= ============= ========= ======= ========= ========== ===== ========== ========
+
+(1) Before hold repair, ideal clocks. (2) Three global-route cell edges over
+their reduced capacity, each with free tracks. (3) Timing, layout and clock
+checks of the sign-off command only.
+
+2 Records
+=========
+
+* ``r1_first_placement.rst``: first placement of the full design, the
+  CONDITIONS choice and the full-adder bar (R1, R2).
+* ``e1_early_constraints.rst``: the early constraint check and the port
+  entries that it asked for (E1).
+* ``l2_first_route.rst``: clock tree, routing and GDS, and the first layout
+  sign-off checks (L2, L2-SO).
+* ``s1_first_signoff.rst``: the first whole sign-off run (S1).
