@@ -1462,6 +1462,72 @@ module npml_tb;
                                bus_low[field], bus_high[field], low, high));
   endtask
 
+  // condition of lane j under the identity map when every group carries the same bits
+  function automatic int lane_pattern(logic [3:0] bits, int lane);
+    return int'({bits[lane], bits[(lane + 3) % 4], bits[(lane + 2) % 4], bits[(lane + 1) % 4]});
+  endfunction
+
+  // One row at a time sits at its rails and is written through one port, with SAT cleared in
+  // between, so the SAT interrupt shows the saturation of every row and port on its own.
+  task automatic saturate_each_row_and_port();
+    int pattern;
+    int tried;
+    int saturated_rows;
+    tried = 0;
+    saturated_rows = 0;
+    write_expect(CTRL, 32'h1E, 1'b0);
+    drain();
+    clear_rows();
+    set_target(0, 0, 0);
+    write_expect(STEP, STEP_RESET, 1'b0);
+    write_expect(STATUS, 32'h7, 1'b0);
+    write_expect(IRQ_EN, 32'h2, 1'b0);
+    stream(SMP_FIXED, DEC_ALIGNED, 1);
+    dec_credit = 0;
+    for (int row = 0; row < CONDITIONS; row++)
+      for (int port = 0; port < 4; port++) begin
+        pattern = -1;
+        for (int c = 0; c < 16; c++) begin
+          logic lower_hit;
+          lower_hit = 1'b0;
+          for (int j = 0; j < port; j++)
+            if (lane_pattern(4'(c), j) == row)
+              lower_hit = 1'b1;
+          if (pattern < 0 && lane_pattern(4'(c), port) == row && !lower_hit)
+            pattern = c;
+        end
+        if (pattern < 0)
+          continue;
+        bits_const = 4'(pattern);
+        wait_cycles(bench_delay + 2);
+        dec_credit = 1;
+        // Errors of 0.25 and a bias at its rail fix the sign of w, so each tap moves with the sign
+        // of its error alone and leaves its rail in half the groups.
+        write_expect(row_address(row, 0), 32'h0007_FFFF, 1'b0);
+        write_expect(row_address(row, 1), 32'hFFF8_0000, 1'b0);
+        write_expect(row_address(row, 2), 32'h0007_FFFF, 1'b0);
+        write_expect(row_address(row, 3), 32'hFFF8_0000, 1'b0);
+        write_expect(CTRL, CTRL_ALL & ~32'h10, 1'b0);
+        dec_credit = 3;
+        wait_cycles(EAST_STAGE + 8);
+        write_expect(CTRL, 32'h1E, 1'b0);
+        tried++;
+        if (model.saturated)
+          saturated_rows++;
+        else if ($test$plusargs("dump"))
+          $display("  row %0d port %0d bits %b: no saturation, row now %0d %0d %0d %0d", row, port, bits_const,
+                   model.row_tap[row][0], model.row_tap[row][1], model.row_tap[row][2], model.row_bias[row]);
+        write_expect(STATUS, 32'h2, 1'b0);
+        set_row(row, 0, 0, 0, 0, 0);
+      end
+    $display("  %0d of %0d row and port pairs saturated", saturated_rows, tried);
+    if (saturated_rows < tried * 3 / 4)
+      report_failure("too few row and port pairs saturated");
+    dec_credit = -1;
+    write_expect(IRQ_EN, 32'h0, 1'b0);
+    drain();
+  endtask
+
   task automatic run_saturation();
     logic [31:0] data;
 
@@ -1519,6 +1585,9 @@ module npml_tb;
     if (irq !== 1'b0)
       report_failure("irq high after SAT was cleared");
     write_expect(IRQ_EN, 32'h0, 1'b0);
+
+    start_case("saturation_of_each_row_through_each_port");
+    saturate_each_row_and_port();
 
     start_case("fields_at_rails_from_written_rows");
     drain();
@@ -1589,6 +1658,9 @@ module npml_tb;
     start_case("R8_stage_constants");
     $display("  stages: target read %0d, row read %0d, write %0d, east %0d, update latency %0d",
              READ_TARGET_STAGE, READ_ROW_STAGE, WRITE_STAGE, EAST_STAGE, UPDATE_LATENCY);
+    if (READ_TARGET_STAGE != model.READ_TARGET_STAGE || READ_ROW_STAGE != model.READ_ROW_STAGE ||
+        WRITE_STAGE != model.WRITE_STAGE || EAST_STAGE != model.EAST_STAGE)
+      report_failure("stage constants of the testbench and the model differ");
     write_expect(CTRL, CTRL_ALL, 1'b0);
     stream(SMP_CHANNEL, DEC_ALIGNED, 0);
     dec_credit = 0;
