@@ -64,6 +64,10 @@ set sites       [expr {int(($core_aspect * ($core_height + 2 * $core_margin) - 2
 set core_width  [expr {$sites * $site_width}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
+puts [format "floorplan: derived die %.3f x %.3f um" $die_width $die_height]
+if {[llength $die_size] == 2} {
+    lassign $die_size die_width die_height
+}
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

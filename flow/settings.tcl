@@ -52,6 +52,10 @@ set core_utilization  54
 set core_aspect       1.4
 set core_margin       1.08
 
+# Outline fixed at RTL freeze, as the frozen netlist with scan gave it at 54%
+# and aspect 1.4. An empty value derives it again from the netlist.
+set die_size          {162.108 115.830}
+
 # Rows stop this far from a macro, and every macro edge keeps it free.
 set macro_halo        2.0
 

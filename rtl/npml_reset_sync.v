@@ -21,7 +21,31 @@ module npml_reset_sync #(
             stage <= {stage[STAGES-2:0], 1'b1};
     end
 
-    // Test mode takes the reset from the port
-    assign reset = test_mode ? !reset_n_in : !stage[STAGES-1];
+    wire stage_reset;
+    wire port_reset;
+    wire test_mode_n;
+
+    assign stage_reset = !stage[STAGES-1];
+
+    // Test mode takes the reset from the port. The bypass is built from kit
+    // cells because synthesis maps a plain mux here with a consensus term that
+    // keeps the raw reset on the reset net even when test_mode is held at 0.
+    INVx1_ASAP7_75t_R u_port_invert (
+        .A (reset_n_in),
+        .Y (port_reset)
+    );
+
+    INVx1_ASAP7_75t_R u_test_invert (
+        .A (test_mode),
+        .Y (test_mode_n)
+    );
+
+    AO22x1_ASAP7_75t_R u_bypass (
+        .A1 (test_mode),
+        .A2 (port_reset),
+        .B1 (test_mode_n),
+        .B2 (stage_reset),
+        .Y  (reset)
+    );
 
 endmodule
