@@ -98,6 +98,9 @@ foreach inst [$block getInsts] {
             fakeram_256x64     { lappend contexts [box_of $inst] }
             fakeregfile_128x64 { lappend histories [box_of $inst] }
         }
+    } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match DECAP* [$master getName]]} {
+        # Fill, decap and taps are no logic: a routed DEF is judged like a placed one.
+        continue
     } else {
         set cell_area [expr {$cell_area + $area}]
         lappend cells [box_of $inst]

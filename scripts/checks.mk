@@ -30,7 +30,7 @@ checks: check-fourstate check-scan check-utilization check-vt
 
 FOURSTATE_DIR    = $(CHECKS)/fourstate
 FOURSTATE_RTL   ?= $(RTL) $(SRAM_MODELS)
-FOURSTATE_FILES  = tests/fourstate_tb.sv $(FOURSTATE_RTL) $(KIT_SEQ)
+FOURSTATE_FILES  = tests/fourstate_tb.sv $(FOURSTATE_RTL) $(KIT_CELLS)
 FOURSTATE_SEEDS ?= 1 2 3
 
 # An unknown clock gate enable clocks its registers in four states, which
