@@ -389,6 +389,23 @@ fixed then, because the equalizer abuts on the west and the detector on the
 east. When it is fixed, the density of each region is checked as well as the
 block total.
 
+The frozen netlist at ``CONDITIONS`` = 16 holds 6,754 um² of standard cells,
+counted with the area of the scan flip-flops that replace its flip-flops, and
+3,090 um² of macros. At 54% this asks for a core of 18,230 um². With a margin
+of 1.08 um on every side and the aspect 1.4 taken over the die, the core rounds
+down to 421 rows of 0.27 um and 2,962 sites of 0.054 um. The outline is fixed
+as follows.
+
+=========================  ==========================
+Quantity                   Value
+=========================  ==========================
+die width                  162.108 um
+die height                 115.830 um
+die area (die_area_um2)    18,777 um²
+core                       159.948 x 113.670 um
+starting utilization       54.1%
+=========================  ==========================
+
 The regions follow the data flow, as listed below.
 
 =============================  ===============================  ====================================================
