@@ -183,3 +183,18 @@ layout:       final gds images
 check-floorplan: $(BUILD)/placed.def
 	BUILD_DIR=$(abspath $(BUILD)) FLOW_DIR=$(CURDIR)/flow DEF=$(abspath $(BUILD)/placed.def) \
 	openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Pictures for the documents
+# ----------------------------------------------------------------------------
+
+# Committed pictures at 0.25 um a pixel, made from the build by this target.
+.PHONY: doc-images
+doc-images: $(BUILD)/placed.def $(FINAL)/npml.def flow/image.tcl
+	@mkdir -p doc/images
+	BUILD_DIR=$(abspath $(BUILD)) FLOW_DIR=$(CURDIR)/flow QT_QPA_PLATFORM=offscreen RESOLUTION=0.25 \
+	DEF=$(abspath $(BUILD)/placed.def) IMAGE=$(CURDIR)/doc/images/npml_placed.png \
+	openroad -no_splash -exit flow/image.tcl > $(BUILD)/doc_images.log 2>&1
+	BUILD_DIR=$(abspath $(BUILD)) FLOW_DIR=$(CURDIR)/flow QT_QPA_PLATFORM=offscreen RESOLUTION=0.25 \
+	DEF=$(abspath $(FINAL)/npml.def) IMAGE=$(CURDIR)/doc/images/npml_routed.png \
+	openroad -no_splash -exit flow/image.tcl >> $(BUILD)/doc_images.log 2>&1

@@ -18,4 +18,5 @@ set options {}
 foreach group {Nets/Power Nets/Ground} {
     lappend options -display_option [list $group false]
 }
-save_image -resolution 0.1 {*}$options $image
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.1}]
+save_image -resolution $resolution {*}$options $image
