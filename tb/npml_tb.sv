@@ -38,6 +38,7 @@ module npml_tb;
   localparam int SMP_FIXED   = 3;
   localparam int SMP_EXACT   = 4;
   localparam int SMP_RANDOM  = 5;
+  localparam int SMP_OFFSET  = 6;
 
   localparam int DEC_OFF     = 0;
   localparam int DEC_ALIGNED = 1;
@@ -327,6 +328,7 @@ module npml_tb;
       SMP_WHITE:  return quantize(1024 * symbol + gaussian(noise_scale));
       SMP_FIXED:  return 8'(32 * symbol + ((next_random(rng_core) & 1) ? 8 : -8));
       SMP_EXACT:  return 8'(32 * symbol);
+      SMP_OFFSET: return 8'(32 * symbol + 8);
       default:    return 8'(next_random(rng_core));
     endcase
   endfunction
@@ -1462,51 +1464,33 @@ module npml_tb;
                                bus_low[field], bus_high[field], low, high));
   endtask
 
-  // condition of lane j under the identity map when every group carries the same bits
-  function automatic int lane_pattern(logic [3:0] bits, int lane);
-    return int'({bits[lane], bits[(lane + 3) % 4], bits[(lane + 2) % 4], bits[(lane + 1) % 4]});
-  endfunction
-
-  // One row at a time sits at its rails and is written through one port, with SAT cleared in
-  // between, so the SAT interrupt shows the saturation of every row and port on its own.
-  task automatic saturate_each_row_and_port();
-    int pattern;
+  // One row at a time sits at a rail and is written through one port, with SAT cleared in between,
+  // so the SAT interrupt shows the saturation of every row and port on its own. The decision
+  // pattern 0001 puts lanes 0 to 3 on map entries 8, 4, 2 and 1, and the map routes them.
+  // Every bias sits at its lower rail, which holds w near +2: the taps then move with the sign
+  // of their error alone, and with errors of +0.25 the MAE is pushed up at every hit.
+  task automatic saturate_each_row_and_port(bit mae_field);
+    logic [63:0] routing;
+    int entries [4] = '{8, 4, 2, 1};
     int tried;
     int saturated_rows;
     tried = 0;
     saturated_rows = 0;
-    write_expect(CTRL, 32'h1E, 1'b0);
-    drain();
-    clear_rows();
-    set_target(0, 0, 0);
-    write_expect(STEP, STEP_RESET, 1'b0);
-    write_expect(STATUS, 32'h7, 1'b0);
-    write_expect(IRQ_EN, 32'h2, 1'b0);
-    stream(SMP_FIXED, DEC_ALIGNED, 1);
-    dec_credit = 0;
     for (int row = 0; row < CONDITIONS; row++)
       for (int port = 0; port < 4; port++) begin
-        pattern = -1;
-        for (int c = 0; c < 16; c++) begin
-          logic lower_hit;
-          lower_hit = 1'b0;
-          for (int j = 0; j < port; j++)
-            if (lane_pattern(4'(c), j) == row)
-              lower_hit = 1'b1;
-          if (pattern < 0 && lane_pattern(4'(c), port) == row && !lower_hit)
-            pattern = c;
-        end
-        if (pattern < 0)
-          continue;
-        bits_const = 4'(pattern);
-        wait_cycles(bench_delay + 2);
+        for (int i = 0; i < 16; i++)
+          routing[4*i +: 4] = 4'(i);
+        for (int lane = 0; lane < 4; lane++)
+          routing[4*entries[lane] +: 4] = 4'((lane == port) ? row : (row + 1 + lane) % CONDITIONS);
+        write_expect(MAP0, routing[31:0], 1'b0);
+        write_expect(MAP1, routing[63:32], 1'b0);
         dec_credit = 1;
-        // Errors of 0.25 and a bias at its rail fix the sign of w, so each tap moves with the sign
-        // of its error alone and leaves its rail in half the groups.
-        write_expect(row_address(row, 0), 32'h0007_FFFF, 1'b0);
-        write_expect(row_address(row, 1), 32'hFFF8_0000, 1'b0);
-        write_expect(row_address(row, 2), 32'h0007_FFFF, 1'b0);
-        write_expect(row_address(row, 3), 32'hFFF8_0000, 1'b0);
+        if (mae_field) begin
+          write_expect(row_address(row, 4), 32'h0007_FFFF, 1'b0);
+        end else begin
+          write_expect(row_address(row, 0), 32'h0007_FFFF, 1'b0);
+          write_expect(row_address(row, 1), 32'hFFF8_0000, 1'b0);
+        end
         write_expect(CTRL, CTRL_ALL & ~32'h10, 1'b0);
         dec_credit = 3;
         wait_cycles(EAST_STAGE + 8);
@@ -1514,17 +1498,40 @@ module npml_tb;
         tried++;
         if (model.saturated)
           saturated_rows++;
-        else if ($test$plusargs("dump"))
-          $display("  row %0d port %0d bits %b: no saturation, row now %0d %0d %0d %0d", row, port, bits_const,
-                   model.row_tap[row][0], model.row_tap[row][1], model.row_tap[row][2], model.row_bias[row]);
         write_expect(STATUS, 32'h2, 1'b0);
-        set_row(row, 0, 0, 0, 0, 0);
+        if (mae_field) begin
+          write_expect(row_address(row, 4), 32'h0, 1'b0);
+        end else begin
+          write_expect(row_address(row, 0), 32'h0, 1'b0);
+          write_expect(row_address(row, 1), 32'h0, 1'b0);
+        end
       end
-    $display("  %0d of %0d row and port pairs saturated", saturated_rows, tried);
+    $display("  %0d of %0d row and port pairs saturated the %s", saturated_rows, tried, mae_field ? "MAE" : "taps");
     if (saturated_rows < tried * 3 / 4)
       report_failure("too few row and port pairs saturated");
+  endtask
+
+  task automatic saturate_rows_one_by_one();
+    write_expect(CTRL, 32'h1E, 1'b0);
+    drain();
+    for (int row = 0; row < CONDITIONS; row++)
+      set_row(row, 0, 0, 0, -524288, 0);
+    set_target(0, 0, 0);
+    write_expect(STEP, STEP_RESET, 1'b0);
+    write_expect(STATUS, 32'h7, 1'b0);
+    write_expect(IRQ_EN, 32'h2, 1'b0);
+    bits_const = 4'b0001;
+    stream(SMP_FIXED, DEC_ALIGNED, 1);
+    dec_credit = 0;
+    wait_cycles(bench_delay + 2);
+    saturate_each_row_and_port(1'b0);
+    smp_mode = SMP_OFFSET;
+    wait_cycles(bench_delay + 2);
+    saturate_each_row_and_port(1'b1);
     dec_credit = -1;
     write_expect(IRQ_EN, 32'h0, 1'b0);
+    write_expect(MAP0, 32'h7654_3210, 1'b0);
+    write_expect(MAP1, 32'hFEDC_BA98, 1'b0);
     drain();
   endtask
 
@@ -1587,7 +1594,7 @@ module npml_tb;
     write_expect(IRQ_EN, 32'h0, 1'b0);
 
     start_case("saturation_of_each_row_through_each_port");
-    saturate_each_row_and_port();
+    saturate_rows_one_by_one();
 
     start_case("fields_at_rails_from_written_rows");
     drain();
