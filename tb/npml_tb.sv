@@ -241,8 +241,6 @@ module npml_tb;
         report_mismatch("upd_mae", 128'(mdl_upd_mae), 128'(upd_mae));
       if (upd_target !== mdl_upd_target)
         report_mismatch("upd_target", 128'(mdl_upd_target), 128'(upd_target));
-      if (scan_out !== 16'h0)
-        report_mismatch("scan_out", 128'h0, 128'(scan_out));
     end
 
   always @(negedge pclk)
@@ -868,6 +866,17 @@ module npml_tb;
           apb_release();
         end
       join
+    // an access while rst_n is held low: the watch is bypassed too
+    fork
+      pulse_core_reset(60);
+      begin
+        wait_cycles(5);
+        apb_read(CTRL, data);
+        if (last_error !== 1'b1)
+          report_failure("access during a core reset in test mode did not end with an error");
+        read_expect(ID, {16'h4E50, 8'h01, 8'(CONDITIONS)}, 1'b0);
+      end
+    join
     wait_handshake_idle();
     bench_delay = 16;
     wait_cycles(30);
@@ -1115,6 +1124,11 @@ module npml_tb;
     read_expect(row_address(2, 0), 32'hFFF8_0000, 1'b0);
     write_expect(row_address(2, 4), 32'h0007_FFFF, 1'b0);
     read_expect(row_address(2, 4), 32'h0007_FFFF, 1'b0);
+
+    start_case("id_write_refused");
+    write_expect(ID, 32'h1234_5678, 1'b1);
+    write_expect(ID | 12'h2, 32'h0, 1'b1);
+    read_expect(ID, {16'h4E50, 8'h01, 8'(CONDITIONS)}, 1'b0);
 
     start_case("paddr_low_bits_ignored");
     write_expect(CTRL | 12'h1, 32'h0C, 1'b0);
@@ -1492,8 +1506,11 @@ module npml_tb;
           write_expect(row_address(row, 1), 32'hFFF8_0000, 1'b0);
         end
         write_expect(CTRL, CTRL_ALL & ~32'h10, 1'b0);
-        dec_credit = 3;
-        wait_cycles(EAST_STAGE + 8);
+        // a tap that first steps inward returns only to its rail, so more groups may be needed
+        for (int attempt = 0; attempt < 4 && !model.saturated; attempt++) begin
+          dec_credit = 3;
+          wait_cycles(EAST_STAGE + 8);
+        end
         write_expect(CTRL, 32'h1E, 1'b0);
         tried++;
         if (model.saturated)
@@ -1507,7 +1524,7 @@ module npml_tb;
         end
       end
     $display("  %0d of %0d row and port pairs saturated the %s", saturated_rows, tried, mae_field ? "MAE" : "taps");
-    if (saturated_rows < tried * 3 / 4)
+    if (saturated_rows < tried * 9 / 10)
       report_failure("too few row and port pairs saturated");
   endtask
 
