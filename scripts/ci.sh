@@ -32,7 +32,7 @@ step() {
 # Function checks, beside the flow
 # ----------------------------------------------------------------------------
 
-( signoff run signoff/npml.toml -j 6 --only lock,design,bench,mutants \
+( signoff run signoff/npml.toml -j 6 --only lock,design,bench,coverage,mutants \
       --out build/signoff/ci-function > build/ci/function.log 2>&1
   echo $? > build/ci/function.status ) &
 function_job=$!

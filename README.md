@@ -1,0 +1,107 @@
+<!-- ======================================================================
+     README.md : Danderyd-NPML hard macro
+     ====================================================================== -->
+
+# Danderyd-NPML
+
+Danderyd-NPML is the noise-predictor and target adaptation engine of a disk
+read channel. It takes four equalized samples and, some cycles later, the
+detector's four decisions per 1.0 GHz cycle, rebuilds the ideal samples from
+an adaptive monic four-tap target, whitens the errors with a three-tap noise
+predictor for each data-dependent condition, and adapts every predictor row
+(taps, bias, mean absolute error) and the target with sign-error LMS updates,
+4 samples per cycle. Every changed row is sent to the detector's branch-metric
+units on the east update bus. It is a flat ASAP7 hard macro with five SRAM
+macros, controlled over APB3, and is placed twice in the SoC.
+
+![Routed layout of npml](doc/images/npml_routed.png)
+
+The picture is made by `make doc-images` from the routed database.
+
+## Targets and results
+
+The table gives the specification's targets against the whole sign-off run
+S3 (`signoff run signoff/npml.toml --record`) on commit da915ec, the layout
+built from the frozen RTL of a55e192. Vt figures come from `make check-vt` on
+the same layout.
+
+| Target | Specification | Measured | Status |
+|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | setup slack +37.4 ps (func), +135 ps (shift) | met |
+| Hold at FF, 8 ps uncertainty | no violation | +9.8 ps | met |
+| APB clock, asynchronous | 100 MHz | met in both modes | met |
+| Decision to updated coefficient at the east port | at most 12 cycles | 10 cycles | met |
+| Adaptation rate | 4 GS/s | 4.0 GS/s | met |
+| Port budgets (samples 400 ps, decisions 550 ps, update bus 500 ps, APB 4 ns) | as stated | sdc check 23 of 23 | met |
+| Modes | func and shift | both timed, SS/TT/FF | met |
+| Full scan, clock gating | every flop | 5,115 scan flops on 16 chains, 121 clock gates | met |
+| Outline | aspect 1.4, 54% start | 162.108 x 115.830 um (18,777 um²), 54.1% | met |
+| Placed cells | about 50,000 | 52,211 (46,405 synthesized) | met |
+| Signal layers | M1 to M7 | nothing above M7 | met |
+| Static IR drop | within 2% per rail | 1.27% | met (estimate) |
+| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 12.5%, LVT 19.6%, RVT 67.9% | met |
+| Power at the sustained workload | reported | 30.4 mW | estimate |
+
+Figures that rest on the SRAMs' typical-only Liberty views (paths into and out
+of the macros, power, IR drop) are estimates.
+
+## Status
+
+Closed, from run S3 unless stated:
+
+- Specification, interface and design review table in `doc/`.
+- RTL in `rtl/`, reference model in `model/`, self-checking testbench in `tb/`
+  (nine runs in Verilator).
+- Sign-off checks: every check of the sign-off command passes (see
+  `runs/s1_first_signoff.rst` for the run before the last fixes). Coverage
+  is 100% of lines and 99.5% of branches; 90% of the 30 drawn mutants and
+  85% of the 20 control mutants are caught.
+- The project's own checks pass: four-state reset run, scan shift through all
+  16 chains of the final netlist, utilization by region, Vt mix.
+- RTL freeze is declared at commit a55e192. The outline is fixed from then on.
+
+Open:
+
+- Six mutants survive the bench (listed in `runs/README.rst`); they need
+  better tests, and no design change answers them.
+- Design review finding R5 asks for about 10^6 hits on one row; the bench's
+  review run makes 10^5 to fit the time budget, and 10^6 only with
+  `+r5_cycles=250000`.
+- The deck check runs on 41 of the die's 204 windows, as the sign-off command
+  samples them.
+- No script of the project checks skew and insertion delay at the port
+  registers: the sign-off command's clocks check holds those registers to the
+  specification's bound (7.5 ps from the mean, limit 30 ps), and the flow's
+  clock tree stage writes `reports/final/port_skew.rpt`.
+- Hold slack sits at the flow's 10 ps margin, with no spare.
+
+## Build and test
+
+The project needs the machine's sign-off command `signoff`, the ASAP7
+platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, KLayout,
+Verilator, and the synthesis, layout, simulation and equivalence tools that
+`tools/README.rst` names with their versions and steps.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command of every landing: the function checks of the sign-off command (lock, design, bench, coverage, mutants) beside the flow to placement, the floorplan and scan targets check, the equivalence proof of the placed netlist against the RTL, and the early sign-off run on the placed DEF |
+| `make layout` | Synthesis to GDS in `build/npml/`, with pictures |
+| `make signoff` | The whole path, then the whole sign-off run and the project's own checks |
+| `make checks` | The project's own checks on a built layout |
+
+`.ci/run` installs what it needs and calls `make ci`.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | Verilog RTL, one module per file; `rtl/macros/` holds the SRAM models |
+| `model/` | Cycle-based reference model |
+| `tb/`, `tests/` | Top-level testbench; four-state and scan shift benches |
+| `constraints/` | Timing constraints of the func and shift modes |
+| `flow/` | Layout scripts, one per stage, and their settings |
+| `tools/` | Tool commands, the synthesis script and tool versions |
+| `scripts/` | The project's own checks and the CI script |
+| `signoff/` | Sign-off configuration and the locked limits |
+| `doc/` | Specification, interface, design review |
+| `runs/` | Run table and run records |
