@@ -27,6 +27,7 @@ with macros.
    L2      4b37035   routed, GDS   +19.4     0       +10.1     0 (2)      0     10,454     51,529
    L2-SO   4b37035   sign-off (3)  +26.8     0       +10.0     --         0     10,454     51,529
    S1      6f04947   sign-off      +26.8     0       +10.0     --         0     10,454     51,529
+   S2      a55e192   sign-off      +37.4     0       +9.8      --         0     10,414     52,211
    ======= ========= ============= ========= ======= ========= ========== ===== ========== ========
 
 (1) Before hold repair, ideal clocks. (2) Three global-route cell edges over
@@ -43,3 +44,4 @@ checks of the sign-off command only.
 * ``l2_first_route.rst``: clock tree, routing and GDS, and the first layout
   sign-off checks (L2, L2-SO).
 * ``s1_first_signoff.rst``: the first whole sign-off run (S1).
+* ``s2_signoff.rst``: the whole sign-off runs after the first fixes (S2, S3).
