@@ -42,7 +42,8 @@
       "+test=saturation",
       "+test=review",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=busy +clk_ns=25"
     ]
   },
   "spec": "doc/specification.rst",

@@ -28,7 +28,7 @@ are named by their ``+test`` argument.
      - serious
      - Each clock gate is forced open while its domain's synchronized reset is
        asserted, and both clocks run during reset (section 7.2).
-     - four-state simulation after reset, ``+test=resets``
+     - four-state simulation after reset (``make check-fourstate``), ``+test=resets``
    * - R2
      - With pairing by order, a ``clk`` reset at cycle 1,000 and a detector
        latency of 60 cycles pair all later decision groups with samples 60

@@ -106,7 +106,7 @@ Source                   Row written at            Slot valid after          Slo
 LMS update               E8                        E9                        lowest lane on the condition
 APB row field write      A                         A + 1                     0
 LOAD, row r              A + r + 2                 A + r + 3                 0
-REFRESH, step n          no write                  A + n + 1                 0 to 3 for rows 4n to 4n+3
+REFRESH, step n          no write                  A + n + 2                 0 to 3 for rows 4n to 4n+3
 =======================  ========================  ========================  =====================================
 
 The LMS update sends one slot for each distinct condition of the group, even
@@ -350,7 +350,7 @@ LOAD       word w read at A + 2w + 1, row r written at A + r + 2, g1,    A + R +
            g2 and g3 written at A + 2, A + 3 and A + 4
 SAVE       rows read in ascending order from the cycle after A, word w   A + 2W (A + 16)
            written by A + 2w + 2
-REFRESH    step n shows rows 4n to 4n+3 after A + n + 1                  A + G (A + 4)
+REFRESH    step n shows rows 4n to 4n+3 after A + n + 2                  A + G (A + 4)
 =========  ============================================================  ==============================
 
 A LOAD takes the stored words as they are. A context that has not been saved
@@ -444,5 +444,6 @@ that the reset cut short (section 7).
 In ``func`` mode ``scan_en`` and ``test_mode`` are held at 0. In ``shift``
 mode both are 1, both clocks run at 10 ns and the 16 chains shift from
 ``scan_in`` to ``scan_out``, chain 15 on ``pclk`` and the others on ``clk``.
-``test_mode`` bypasses both reset synchronizers, so ``rst_n`` and ``presetn``
-act directly.
+``test_mode`` bypasses all three reset synchronizers (``rst_n`` into ``clk``,
+``presetn`` into ``pclk``, and the ``pclk`` side's watch of ``rst_n``), so both
+resets act directly.

@@ -51,7 +51,7 @@ Closed, from run S3 unless stated:
 
 - Specification, interface and design review table in `doc/`.
 - RTL in `rtl/`, reference model in `model/`, self-checking testbench in `tb/`
-  (nine runs in Verilator).
+  (ten runs in Verilator, about 12 s together).
 - Sign-off checks: every check of the sign-off command passes (see
   `runs/s1_first_signoff.rst` for the run before the last fixes). Coverage
   is 100% of lines and 99.5% of branches; 90% of the 30 drawn mutants and
