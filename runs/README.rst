@@ -45,3 +45,13 @@ checks of the sign-off command only.
   sign-off checks (L2, L2-SO).
 * ``s1_first_signoff.rst``: the first whole sign-off run (S1).
 * ``s2_signoff.rst``: the whole sign-off runs after the first fixes (S2, S3).
+
+3 RTL freeze
+============
+
+RTL freeze is declared at commit a55e192, after the whole sign-off run S1 and
+the fix of the reset bypass that it called for. From then on a change of the
+RTL needs a reason from a report, a review finding or a failing test. The
+outline was derived from the frozen netlist with scan at 54% and aspect 1.4,
+and is fixed in ``flow/settings.tcl``: die 162.108 x 115.830 um, 18,777 um²
+(the Danderyd-NPML Specification, section 8).
