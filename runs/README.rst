@@ -45,6 +45,7 @@ checks of the sign-off command only.
   sign-off checks (L2, L2-SO).
 * ``s1_first_signoff.rst``: the first whole sign-off run (S1).
 * ``s2_signoff.rst``: the whole sign-off runs after the first fixes (S2, S3).
+* ``own_checks.rst``: the project's own checks and their failing inputs.
 
 3 RTL freeze
 ============
