@@ -28,6 +28,7 @@ with macros.
    L2-SO   4b37035   sign-off (3)  +26.8     0       +10.0     --         0     10,454     51,529
    S1      6f04947   sign-off      +26.8     0       +10.0     --         0     10,454     51,529
    S2      a55e192   sign-off      +37.4     0       +9.8      --         0     10,414     52,211
+   S3      da915ec   sign-off PASS +37.4     0       +9.8      --         0     10,414     52,211
    ======= ========= ============= ========= ======= ========= ========== ===== ========== ========
 
 (1) Before hold repair, ideal clocks. (2) Three global-route cell edges over

@@ -62,6 +62,10 @@ Six mutants survived in S2::
    survivor 95  rtl/npml_context.v:126   u_context.step[0] stuck at 0 in '!step[0]'
    survivor 98  rtl/npml_context.v:175   'command_busy | request_row_write' stuck at 0
 
-Survivor 18 is the read data of a refused ID write, which S3's bench now
-checks. The others remain open for better tests. Power and IR drop rest on
+S3 ran 37 minutes beside a CI run and gave SIGNOFF PASS: 28 checks passed
+and ``record`` wrote ``runs/signoff.csv``. Its figures equal S2's but for the
+function group: 100% of lines and branches covered, 29 of 30 and 17 of 20
+mutants caught. Survivor 18 (the read data of a refused ID write) and
+survivor 9 are caught by S3's bench. Survivors 22, 91, 95 and 98 remain open
+for better tests. Power and IR drop rest on
 the SRAMs' typical views and the stated macro powers, so they are estimates.

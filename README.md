@@ -21,8 +21,8 @@ The picture is made by `make doc-images` from the routed database.
 ## Targets and results
 
 The table gives the specification's targets against the whole sign-off run
-S3 (`signoff run signoff/npml.toml --record`) on commit da915ec, the layout
-built from the frozen RTL of a55e192. Vt figures come from `make check-vt` on
+S3 (`signoff run signoff/npml.toml --record`, SIGNOFF PASS) on commit
+da915ec, the layout built from the frozen RTL of a55e192. Vt figures come from `make check-vt` on
 the same layout.
 
 | Target | Specification | Measured | Status |
@@ -52,18 +52,28 @@ Closed, from run S3 unless stated:
 - Specification, interface and design review table in `doc/`.
 - RTL in `rtl/`, reference model in `model/`, self-checking testbench in `tb/`
   (ten runs in Verilator, about 12 s together).
-- Sign-off checks: every check of the sign-off command passes (see
-  `runs/s1_first_signoff.rst` for the run before the last fixes). Coverage
-  is 100% of lines and 99.5% of branches; 90% of the 30 drawn mutants and
-  85% of the 20 control mutants are caught.
+- Whole sign-off run S3 on da915ec gave SIGNOFF PASS: 28 checks passed, and
+  `record` wrote `runs/signoff.csv` (see `runs/s2_signoff.rst`). Coverage is
+  100% of lines and branches; 29 of the 30 drawn mutants and 17 of the 20
+  control mutants are caught.
+- CI (`.ci/run`) passed on a clean clone of 3da15b6 with the shared lock
+  beside it: 5 passed, 0 failed, in about 20 minutes.
 - The project's own checks pass: four-state reset run, scan shift through all
   16 chains of the final netlist, utilization by region, Vt mix.
 - RTL freeze is declared at commit a55e192. The outline is fixed from then on.
 
 Open:
 
-- Six mutants survive the bench (listed in `runs/README.rst`); they need
-  better tests, and no design change answers them.
+- Four mutants survive the bench in S3 (listed in `runs/s2_signoff.rst`);
+  they need better tests, and no design change answers them.
+- The block is not yet signed off: S3 ran before the bench gained its busy
+  run (547241e), which CI's bench check has passed since. A `make signoff`
+  run from a clean checkout of the current commit is the next step.
+- The GDS holds the two SRAM types as empty cells, since the kit ships no
+  layout for them. Sign-off takes them as black boxes with their LEF pins.
+- The bench runs at `CONDITIONS` = 16 only, so the map-entry refusal below
+  16 conditions (R10), the wrap of ADAPT_COUNT and a load of an undefined
+  context are untested.
 - Design review finding R5 asks for about 10^6 hits on one row; the bench's
   review run makes 10^5 to fit the time budget, and 10^6 only with
   `+r5_cycles=250000`.
