@@ -40,6 +40,7 @@ module npml_apb #(
     wire core_in_reset;
     wire ack_seen;
     wire id_access;
+    reg  [1:0] ack_delay;
 
     // ------------------------------------------------------------------------
     // Resets and synchronizers
@@ -86,6 +87,20 @@ module npml_apb #(
     );
 
     // ------------------------------------------------------------------------
+    // Completion delay
+    // ------------------------------------------------------------------------
+
+    // The core reset watch reports two pclk edges late, so a transfer ends two
+    // edges after its acknowledge is seen. A core reset that came before the
+    // acknowledge then still ends the transfer in error.
+    always @(posedge pclk) begin
+        if (preset)
+            ack_delay <= 2'b00;
+        else
+            ack_delay <= {ack_delay[0], ack_seen & apb_request};
+    end
+
+    // ------------------------------------------------------------------------
     // Transfer control
     // ------------------------------------------------------------------------
 
@@ -109,7 +124,7 @@ module npml_apb #(
                 apb_prdata  <= 32'd0;
                 apb_pready  <= 1'b1;
                 apb_pslverr <= 1'b1;
-            end else if (ack_seen) begin
+            end else if (ack_delay[1]) begin
                 apb_request <= 1'b0;
                 apb_prdata  <= apb_rdata;
                 apb_pready  <= 1'b1;

@@ -72,7 +72,7 @@ module npml_regs #(
     localparam [4:0] TAP_MAX    = 5'd21;
     localparam [4:0] BIAS_MAX   = 5'd18;
     localparam [4:0] MAE_MIN    = 5'd5;
-    localparam [4:0] MAE_MAX    = 5'd18;
+    localparam [4:0] MAE_MAX    = 5'd12;
     localparam [4:0] TARGET_MAX = 5'd18;
     localparam [4:0] ROW_COUNT  = CONDITIONS[4:0];
 

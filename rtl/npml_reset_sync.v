@@ -1,6 +1,6 @@
 // ============================================================================
 // npml_reset_sync.v
-// Reset synchronizer, asynchronous assert and synchronous release
+// Reset synchronizer, asynchronous catch and synchronous output
 // ============================================================================
 
 module npml_reset_sync #(
@@ -13,6 +13,7 @@ module npml_reset_sync #(
 );
 
     reg [STAGES-1:0] stage;
+    reg [1:0]        hold;
 
     always @(posedge clk or negedge reset_n_in) begin
         if (!reset_n_in)
@@ -21,11 +22,19 @@ module npml_reset_sync #(
             stage <= {stage[STAGES-2:0], 1'b1};
     end
 
+    // The stages clear at once, so their output may change inside a setup
+    // window. Two plain flops move the assertion onto a clock edge before any
+    // register or clock gate sees it, to avoid a reset that only part of the
+    // logic takes in its first cycle.
+    always @(posedge clk) begin
+        hold <= {hold[0], !stage[STAGES-1]};
+    end
+
     wire stage_reset;
     wire port_reset;
     wire test_mode_n;
 
-    assign stage_reset = !stage[STAGES-1];
+    assign stage_reset = hold[1];
 
     // Test mode takes the reset from the port. The bypass is built from kit
     // cells because synthesis maps a plain mux here with a consensus term that
