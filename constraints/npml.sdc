@@ -144,8 +144,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Reset inputs
 # ----------------------------------------------------------------------------
 
-# Both resets assert asynchronously and are released through synchronizers
-# (bypassed in test_mode), so they have no clock of their own. A bound of one
-# clk period keeps their spread across the block short, and hold is not timed.
+# Both resets clear their synchronizers asynchronously, so they have no clock
+# of their own. In func they reach only the synchronizers and the flop behind
+# each, and in test_mode the bypass carries them to every register. A bound of
+# one clk period keeps their spread across the block short, and hold is not
+# timed.
 set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

@@ -88,11 +88,13 @@ foreach inst [$block getInsts] {
 }
 
 # First stages of synchronizers, and any register that takes data from the
-# other domain within a few gates.
+# other domain within a few gates. A register behind a reset synchronizer
+# counts too, since its input changes when the reset port falls.
 set first_stages {}
 dict for {inst source} $domain_of {
     foreach launch [registers_behind [[$inst findITerm D] getNet] 4] {
-        if {[clock_source [[$launch findITerm CLK] getNet]] ne $source} {
+        if {[clock_source [[$launch findITerm CLK] getNet]] ne $source
+            || [string match DFFASRHQN* [[$launch getMaster] getName]]} {
             lappend first_stages $inst
             break
         }
