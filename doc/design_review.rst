@@ -54,7 +54,7 @@ are named by their ``+test`` argument.
        swings between -1.01 and +1.57, and at 3 it runs rail to rail, so a
        negative MAE reaches the detector.
      - serious
-     - ``mu_mae`` limited to 5 to 18 and the MAE saturated to 0 and
+     - ``mu_mae`` limited to 5 or more and the MAE saturated to 0 and
        2^19 - 1 (sections 2.4 and 11.4).
      - ``+test=review``, MAE settling at ``mu_mae`` = 5 with four lanes on
        one row, ``+test=saturation``, MAE at both rails, ``+test=registers``,
@@ -125,3 +125,56 @@ are named by their ``+test`` argument.
        (section 7.1).
      - ``+test=handshake``, ``irq`` sampled in the cycle after the clearing
        access
+
+
+2  Second Review
+================
+
+A second reading of the plan against the requirements, after RTL freeze,
+worked the cases below through the reset scheme and the MAE arithmetic. Each
+was checked on the design as it stood, and the table gives what that check
+showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - The reset synchronizers clear at once and feed the synchronous resets,
+       the clock gate enables and the ``pclk`` watch of ``rst_n`` as data. A
+       reset falling in a setup window can reset the state of an APB transfer
+       but not its ready flag, so the bus hangs, or clear one address bit of a
+       context SAVE while its write enable stays set, so the next edge writes
+       another context. RTL simulation with ideal edges shows none of this.
+       The design had this fault.
+     - serious
+     - Two flip-flops without reset follow each synchronizer and alone drive
+       the reset, so it asserts on a clock edge. The APB slave ends a transfer
+       two ``pclk`` edges after the acknowledge, so a ``clk`` reset before
+       the acknowledge is still reported (section 7.2).
+     - ``make check-reset-edge``, resets dropped at offsets across the clock
+       periods, and ``+test=handshake``
+   * - R14
+     - After a one-cycle ``rst_n`` pulse just after the request of a CTRL
+       write rises, a request synchronizer that resets to 0 looks like the
+       required low, and the old write enables adaptation after the reset,
+       so the firmware's next map writes and LOAD are refused.
+     - serious
+     - None needed: the request synchronizer in ``clk`` already resets to 1,
+       so only a real low from ``pclk`` allows the next request (section 7.2).
+     - ``+test=handshake``, the CTRL write with a one-cycle ``rst_n`` pulse
+   * - R15
+     - The MAE step is 0 while ``|d|`` is below 2^(mu_mae - 1). At
+       ``mu_mae`` = 18 and ``|w|`` = 0.25 on every sample, an MAE of 0 or
+       0.70 never moves, and the model, which uses the same rounding, agrees
+       with the RTL.
+     - serious
+     - ``mu_mae`` limited to 12, where the dead band is half an LSB of ``w``
+       (sections 2.4 and 11.4).
+     - ``+test=review``, MAE convergence at ``mu_mae`` = 5 and 12 from 0 and
+       0.70, ``+test=registers``, writes of 13 and 18 refused

@@ -65,8 +65,8 @@ A sample group is taken at each ``clk`` edge at which ``smp_valid`` is high,
 and a decision group at each edge at which ``dec_valid`` is high. There is no
 backpressure. The decision group taken at edge t belongs to the sample group
 taken at edge t - ``DECISION_DELAY``. Edges are counted from edge 0, the first
-edge at which the synchronized ``clk`` reset is inactive. It is the third
-``clk`` edge after ``rst_n`` rises, or the fourth when ``rst_n`` rises close to
+edge at which the synchronized ``clk`` reset is inactive. It is the fifth
+``clk`` edge after ``rst_n`` rises, or the sixth when ``rst_n`` rises close to
 an edge.
 
 ==============================================  ========================================================
@@ -143,14 +143,15 @@ the ``clk`` domain is in reset
 request raised                   P0, or the first later P edge at which the previous acknowledge is seen low
 access performed (A)             fourth ``clk`` edge after the request rises, fifth with a late synchronizer
 acknowledge raised               A, or A + 1 for a STATUS write
-``apb_pready`` raised            fourth P edge after the acknowledge rises, request dropped at the same edge
+``apb_pready`` raised            sixth P edge after the acknowledge rises, request dropped at the same edge
 transfer ends                    the next P edge
 acknowledge dropped              fourth ``clk`` edge after the request falls
 next request allowed             third P edge after the acknowledge falls
 ===============================  ==========================================================================
 
-A transfer to any register but ID thus ends after four wait states when the
-handshake is idle. A transfer that follows another at once waits for the
+A transfer to any register but ID thus ends after six wait states when the
+handshake is idle. The slave waits two P edges beyond the acknowledge because
+its watch of ``rst_n`` reports a ``clk`` reset two edges late (section 8). A transfer that follows another at once waits for the
 previous acknowledge to be seen low, which adds two or three wait states.
 
 A transfer ends with ``apb_pslverr`` and changes nothing in the cases below. A
@@ -241,7 +242,7 @@ Bits     Field       Range  Reset    Hex
 =======  ==========  =====  =======  =====
 4:0      mu_tap      0-21   12       0x0C
 12:8     mu_bias     0-18   14       0x0E
-20:16    mu_mae      5-18   10       0x0A
+20:16    mu_mae      5-12   10       0x0A
 28:24    mu_target   0-18   16       0x10
 =======  ==========  =====  =======  =====
 
@@ -424,10 +425,14 @@ that the reset cut short (section 7).
    * - access while ``rst_n`` is asserted
      - ID served, any other access ends at P1 with ``apb_pslverr``
    * - access in flight when ``rst_n`` is asserted
-     - ``apb_pready`` and ``apb_pslverr`` raised at the first P edge after the
-       assertion, read data 0
+     - ``apb_pready`` and ``apb_pslverr`` raised at the third P edge after the
+       assertion (fourth when ``rst_n`` falls close to an edge), read data 0
+   * - access that ends without error
+     - ``rst_n`` stayed high until at least the second P edge before
+       ``apb_pready`` rose, so the access took effect at A before any ``clk``
+       reset
    * - first access after ``rst_n`` is released
-     - proceeds normally when its P0 follows the second P edge after ``rst_n``
+     - proceeds normally when its P0 follows the fourth P edge after ``rst_n``
        rises
    * - access while ``presetn`` is asserted
      - no transfer completes

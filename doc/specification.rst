@@ -123,7 +123,7 @@ Exponent      Range    Reason for the bound
 mu_tap        0..21    ``|e| * 2^10`` is at most 2^21, so larger values give no step
 mu_bias       0..18    the step ``2^(18 - mu)`` stops halving beyond 18
 mu_target     0..18    as for the bias
-mu_mae        5..18    loop stability of the MAE (section 11.4)
+mu_mae        5..12    loop stability below, rounding dead band above (section 11.4)
 ============  =======  =============================================================
 
 2.5  Merge and saturation
@@ -325,18 +325,31 @@ bit is set, ``irq`` has therefore fallen by the time the access completes.
 -----------
 
 Each clock has its own active-low reset, ``rst_n`` for ``clk`` and
-``presetn`` for ``pclk``. Each is asserted asynchronously and released through
-a two-flop reset synchronizer of its domain. All other flip-flops take the
-synchronized reset synchronously, because the kit's scan flip-flops have no
-asynchronous reset. Every clock gate is forced open while its domain's
-synchronized reset is asserted, so that each register with a reset value takes
-it. Both clocks must therefore run during reset. A reset pulse of any width
-holds the synchronized reset for at least two edges of its clock after release.
+``presetn`` for ``pclk``. Each clears a two-flop reset synchronizer of its
+domain asynchronously, so a pulse of any width is caught, and the synchronizer
+releases on its own clock. Two flip-flops without reset follow each
+synchronizer, and only their output is used as the synchronized reset. It
+therefore asserts and releases on a clock edge, two edges after the
+synchronizer output changes. The synchronizer output itself changes whenever
+the port falls, and if it fed the logic directly, a reset falling inside a
+setup window could be taken by some registers one cycle before the others (the
+state of an APB transfer without its ready flag, or a context SRAM address
+without its write enable), and a clock gate enable could change at the clock
+edge. All other flip-flops take the synchronized reset synchronously, because
+the kit's scan flip-flops have no asynchronous reset. Every clock gate is
+forced open while its domain's synchronized reset is asserted, so that each
+register with a reset value takes it. Both clocks must therefore run during
+reset. A reset pulse of any width asserts the synchronized reset for at least
+one edge of its clock, and a longer reset holds it until the fourth edge after
+the port rises.
 
-The ``pclk`` side watches ``rst_n`` through a separate two-flop synchronizer,
-asserted asynchronously, so it sees a ``clk`` reset pulse of any width. While
-it shows the ``clk`` domain in reset, the slave ends each access but ID with an
-error and raises no request. The request synchronizer in ``clk`` and the
+The ``pclk`` side watches ``rst_n`` through a separate reset synchronizer of the
+same form, so it sees a ``clk`` reset pulse of any width, two ``pclk`` edges
+after the synchronizer catches it. While it shows the ``clk`` domain in reset,
+the slave ends each access but ID with an error and raises no request. The
+slave ends a transfer two ``pclk`` edges after it sees the acknowledge, so that
+a ``clk`` reset that came before the acknowledge still ends the transfer in
+error. The request synchronizer in ``clk`` and the
 acknowledge synchronizer in ``pclk`` both reset to 1. After either reset a side
 therefore waits until it has seen the other side's signal low, and the ``clk``
 side also needs the request to have been low since its reset ended. No access
@@ -358,7 +371,7 @@ Samples and decisions       ignored while in reset, silent drops for the   unaff
 Update bus                  all zero while in reset                        unaffected
 APB                         ID served, any other access ends in its        no transfer completes while in reset
                             first access cycle with ``apb_pslverr``
-Access in flight            ends at once with ``apb_pslverr``              abandoned, and has taken effect once or not at
+Access in flight            ends with ``apb_pslverr`` within four edges    abandoned, and has taken effect once or not at
                                                                            all in the ``clk`` domain
 ``irq``                     falls, as the status is cleared                low while in reset, then follows the ``clk``-side
                                                                            level again
@@ -452,8 +465,10 @@ configuration registers, each with its test enable on ``scan_en``.
 ========
 
 The block has 16 scan chains, 15 on ``clk`` and one on ``pclk``, so no chain
-crosses a clock domain. Every flip-flop is scanned except the reset
-synchronizers, which are bypassed in ``test_mode``. The chains are stitched by
+crosses a clock domain. Every flip-flop is scanned except the first two stages
+of each reset synchronizer, which are bypassed in ``test_mode``. No chain ends
+on the first stage of a synchronizer or on a flip-flop behind a reset
+synchronizer. The chains are stitched by
 placement after a first global placement, and a scan shift simulation runs
 through each chain. The scan outputs are tied low in the RTL until the chains
 are stitched.
@@ -530,9 +545,16 @@ gives the loop::
 
 This loop is stable for 0 < K < 2 cos(6 pi / 13) = 0.241. At the lower bound
 ``mu_mae = 5`` and four lanes, K = 0.125, a margin of 1.9. At ``mu_mae = 4``,
-K = 0.25 and the MAE oscillates with growing amplitude. The rounding of the step
-leaves a dead band, so the MAE settles within 2^(mu_mae - 1) - 1 LSBs of
-``|w| * 2^12``. With ``|w|`` held at 0.25, four lanes on one row and
+K = 0.25 and the MAE oscillates with growing amplitude.
+
+The rounding of the step sets the upper bound. The step is 0 while ``|d|`` is
+below 2^(mu_mae - 1), so the MAE can stop anywhere within 2^(mu_mae - 1) - 1
+LSBs of ``|w| * 2^12`` and never move again. At ``mu_mae = 18`` this dead band
+is 0.5, so with ``|w|`` = 0.25 on every sample an MAE of 0 or 0.70 stays where
+it is. At ``mu_mae = 12`` it is 2^-7, half an LSB of ``w``, which is the finest
+figure that the whitened error can give, so 12 is the largest exponent
+accepted. The MAE has no further fraction bits to spare, because its row
+field is 20 bits wide. With ``|w|`` held at 0.25, four lanes on one row and
 ``mu_mae = 5``, the loop above overshoots by 31%, stays within 3 LSBs of the
 update bus (2^-8) after 37 writes and reaches the dead band after about 120.
 The saturation of the MAE to [0, 2^19 - 1] keeps a negative value from
