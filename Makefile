@@ -21,13 +21,15 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off of the level, then the project's own checks on the final
-# netlist and layout. Every step runs, and any failure fails the target.
+# The hand-off views, the whole sign-off of the level, then the project's own
+# checks on the final netlist and layout. Every step runs, and any failure
+# fails the target.
 SIGNOFF_CORES ?= 12
 
 .PHONY: signoff
 signoff: layout
 	@status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run signoff/npml.toml -j $(SIGNOFF_CORES) --out build/signoff/npml || status=1; \
 	$(MAKE) --no-print-directory checks SCAN_NETLIST=$(BUILD)/final/npml.v \
 	    CHECK_DEF=$(BUILD)/final/npml.def || status=1; \

@@ -59,7 +59,7 @@ LAYOUT_ENV    = FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(abspath $(BUILD)) THREADS=$(
                 SDC_FILE=$(abspath $(SDC)) NPML_MODE=layout
 
 define run_stage
-	$(LAYOUT_ENV) $(PINNED) $(LAYOUT) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1).log; exit 1; }
+	$(LAYOUT_ENV) $(PINNED) $(LAYOUT) flow/$(1).tcl > $(BUILD)/$(or $(2),$(1)).log 2>&1 || { tail -30 $(BUILD)/$(or $(2),$(1)).log; exit 1; }
 endef
 
 STAGE_COMMON  = flow/settings.tcl flow/open.tcl $(SDC)
@@ -145,6 +145,68 @@ $(FINAL)/npml.gds: $(BUILD)/gds.sum
 	    -rd in_def=$(FINAL)/npml.def -rd in_files="$(STREAM_CELLS)" -rd seal_file="" \
 	    -rd out_file=$@ -rd tech_file=$(FINAL)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 || { rm -f $@; tail -20 $(BUILD)/gds.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF         = $(BUILD)/handoff
+HANDOFF_LIMITS ?= signoff/npml.limits.toml
+
+# One session of flow/handoff.tcl: $(call handoff_step,LOG,VIEWS,ENVIRONMENT).
+# A view that is missing or empty fails the step, and a failed step leaves none.
+define handoff_step
+	@rm -f $(2)
+	( $(3) HANDOFF_LIMITS=$(abspath $(HANDOFF_LIMITS)) $(call run_stage,handoff,$(1)) ) || { rm -f $(2); exit 1; }
+	@for view in $(2); do \
+	    test -s $$view || { echo "handoff: $$view missing or empty"; rm -f $(2); exit 1; }; \
+	done
+endef
+
+$(BUILD)/handoff.sum: $(FINAL)/npml.odb FORCE
+	$(call stamp,$(FINAL)/npml.odb flow/handoff.tcl flow/settings.tcl $(SDC) $(HANDOFF_LIMITS))
+
+$(HANDOFF)/npml.lef $(HANDOFF)/npml.spef &: $(BUILD)/handoff.sum
+	$(call handoff_step,handoff_abstract,$(HANDOFF)/npml.lef $(HANDOFF)/npml.spef,HANDOFF_VIEW=abstract)
+
+$(HANDOFF)/npml.sdc: $(BUILD)/handoff.sum $(HANDOFF)/npml.spef
+	$(call handoff_step,handoff_sdc,$@,HANDOFF_VIEW=constraints)
+
+$(HANDOFF)/npml_ss.lib: $(BUILD)/handoff.sum $(HANDOFF)/npml.spef
+	$(call handoff_step,handoff_ss,$@,HANDOFF_VIEW=model HANDOFF_CORNER=SS)
+
+$(HANDOFF)/npml_ff.lib: $(BUILD)/handoff.sum $(HANDOFF)/npml.spef
+	$(call handoff_step,handoff_ff,$@,HANDOFF_VIEW=model HANDOFF_CORNER=FF)
+
+$(HANDOFF)/npml_ir.rpt: $(BUILD)/handoff.sum $(HANDOFF)/npml.spef
+	$(call handoff_step,handoff_ir,$@,HANDOFF_VIEW=ir)
+
+$(HANDOFF)/npml.v: $(FINAL)/npml.v
+	@mkdir -p $(@D)
+	cp $< $@.new && test -s $@.new && mv $@.new $@ || { rm -f $@.new; echo "handoff: no netlist in $<"; exit 1; }
+
+$(HANDOFF)/npml.gds: $(FINAL)/npml.gds
+	@mkdir -p $(@D)
+	cp $< $@.new && test -s $@.new && mv $@.new $@ || { rm -f $@.new; echo "handoff: no GDS in $<"; exit 1; }
+
+# Vt mix of the final cells, counted and judged by scripts/check_vt.tcl
+$(HANDOFF)/npml_vt.rpt: $(FINAL)/npml.def scripts/check_vt.tcl flow/settings.tcl
+	@mkdir -p $(@D) && rm -f $@
+	@FLOW_DIR=$(CURDIR)/flow DEF=$(abspath $(FINAL)/npml.def) $(PINNED) openroad -no_splash -exit \
+	    scripts/check_vt.tcl > $(BUILD)/handoff_vt.log 2>&1; \
+	status=$$?; \
+	{ echo "Vt mix of npml, final layout"; echo; grep -E '^(vt:|pass|FAIL|PASS)' $(BUILD)/handoff_vt.log; } > $@.new; \
+	if [ $$status -eq 0 ] && grep -q '^PASS: vt mix' $@.new; then \
+	    mv $@.new $@; cat $@; \
+	else \
+	    tail -5 $(BUILD)/handoff_vt.log; rm -f $@.new; echo "handoff: no passing Vt report, log in $(BUILD)/handoff_vt.log"; exit 1; \
+	fi
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,npml.gds npml.lef npml_ss.lib npml_ff.lib npml.spef npml.v npml.sdc \
+                    npml_vt.rpt npml_ir.rpt)
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Picture and checks
