@@ -146,9 +146,22 @@ module npml_model #(
     else
       core_watch_sync <= {core_watch_sync[0], 1'b1};
 
-  wire core_reset  = test_mode ? !rst_n   : !core_reset_sync[1];
-  wire apb_reset   = test_mode ? !presetn : !apb_reset_sync[1];
-  wire core_down   = test_mode ? !rst_n   : !core_watch_sync[1];
+  // Two plain flops behind each synchronizer put assertion and release on a clock edge
+  logic [1:0] core_reset_hold;
+  logic [1:0] apb_reset_hold;
+  logic [1:0] core_watch_hold;
+
+  always @(posedge clk)
+    core_reset_hold <= {core_reset_hold[0], !core_reset_sync[1]};
+
+  always @(posedge pclk) begin
+    apb_reset_hold  <= {apb_reset_hold[0], !apb_reset_sync[1]};
+    core_watch_hold <= {core_watch_hold[0], !core_watch_sync[1]};
+  end
+
+  wire core_reset  = test_mode ? !rst_n   : core_reset_hold[1];
+  wire apb_reset   = test_mode ? !presetn : apb_reset_hold[1];
+  wire core_down   = test_mode ? !rst_n   : core_watch_hold[1];
 
   // ==========================================================================
   // Crossing registers
@@ -276,7 +289,7 @@ module npml_model #(
 
   function automatic logic step_in_range(logic [31:0] data);
     return (data[4:0] <= 21) && (data[12:8] <= 18) && (data[20:16] >= 5) &&
-           (data[20:16] <= 18) && (data[28:24] <= 18);
+           (data[20:16] <= 12) && (data[28:24] <= 18);
   endfunction
 
   function automatic logic map_in_range(logic [31:0] data);
@@ -897,6 +910,7 @@ module npml_model #(
   // ==========================================================================
 
   logic [2:0] acknowledge_sync;
+  logic [1:0] acknowledge_delay;
   logic [1:0] irq_sync;
 
   // The acknowledge synchronizer resets to ones, so after an APB reset no request is raised
@@ -910,21 +924,25 @@ module npml_model #(
       apb_pready       <= 1'b0;
       apb_pslverr      <= 1'b0;
       apb_prdata       <= 32'h0;
-      acknowledge_sync <= 3'b111;
-      irq_sync         <= 2'b00;
+      acknowledge_sync  <= 3'b111;
+      acknowledge_delay <= 2'b00;
+      irq_sync          <= 2'b00;
     end else begin
-      acknowledge_sync <= {acknowledge_sync[1:0], acknowledge};
-      irq_sync         <= {irq_sync[0], irq_level};
+      acknowledge_sync  <= {acknowledge_sync[1:0], acknowledge};
+      acknowledge_delay <= {acknowledge_delay[0], acknowledge_sync[2] && request};
+      irq_sync          <= {irq_sync[0], irq_level};
       if (apb_pready) begin
         apb_pready  <= 1'b0;
         apb_pslverr <= 1'b0;
       end else if (request) begin
+        // The watch of rst_n reports two edges late, so completion waits as long
+        // after the acknowledge and a core reset that came first still wins.
         if (core_down) begin
           request     <= 1'b0;
           apb_pready  <= 1'b1;
           apb_pslverr <= 1'b1;
           apb_prdata  <= 32'h0;
-        end else if (acknowledge_sync[2]) begin
+        end else if (acknowledge_delay[1]) begin
           request     <= 1'b0;
           apb_pready  <= 1'b1;
           apb_pslverr <= response_error;

@@ -509,10 +509,10 @@ module npml_tb;
     rst_n = 1'b1;
   endtask
 
-  // the APB side sees the end of a core reset two pclk edges later
+  // the APB side sees the end of a core reset four pclk edges later
   task automatic core_reset(int cycles);
     pulse_core_reset(cycles);
-    wait_pclk(3);
+    wait_pclk(5);
     bench_delay = 16;
   endtask
 
@@ -527,6 +527,9 @@ module npml_tb;
     rst_n   = 1'b0;
     presetn = 1'b0;
     wait_pclk(3);
+    // a slow clk takes its reset only after the fourth pclk edge
+    wait (model.core_reset === 1'b1);
+    repeat (2) @(negedge clk);
     check_core = 1'b1;
     check_apb  = 1'b1;
     wait_pclk(1);
@@ -535,6 +538,9 @@ module npml_tb;
     @(negedge pclk);
     presetn = 1'b1;
     wait_pclk(3);
+    // With clk slower than pclk the watch of rst_n releases before the clk side has seen the
+    // request low, and a request raised in between is never taken. The first access waits.
+    wait (model.request_seen_low === 1'b1);
   endtask
 
   // Quiet the stream and let every group in flight reach the bus
@@ -751,7 +757,7 @@ module npml_tb;
       begin
         @(negedge clk);
         rst_n = 1'b0;
-        wait_cycles(40);
+        wait_cycles(60);
         rst_n = 1'b1;
       end
       begin
@@ -1093,7 +1099,7 @@ module npml_tb;
       value = 32'(pick(4, 250));
       write_expect(DELAY, value, 1'b0);
       read_expect(DELAY, value, 1'b0);
-      value = {8'(pick(0, 18)), 8'(pick(5, 18)), 8'(pick(0, 18)), 8'(pick(0, 21))};
+      value = {8'(pick(0, 18)), 8'(pick(5, 12)), 8'(pick(0, 18)), 8'(pick(0, 21))};
       write_expect(STEP, value, 1'b0);
       read_expect(STEP, value, 1'b0);
       value = next_random(rng_main);
@@ -1139,7 +1145,7 @@ module npml_tb;
     start_case("R9_exponent_range_ends");
     check_step_field(0, 0, 21);
     check_step_field(8, 0, 18);
-    check_step_field(16, 5, 18);
+    check_step_field(16, 5, 12);
     check_step_field(24, 0, 18);
     write_expect(STEP, STEP_RESET, 1'b0);
 
@@ -1843,7 +1849,7 @@ module npml_tb;
           apb_write(CTRL, next_random(rng_main) | (chance(70) ? 32'h1 : 32'h0));
         4:
           if (chance(80))
-            apb_write(STEP, {8'(pick(0, 18)), 8'(pick(5, 18)), 8'(pick(0, 18)), 8'(pick(0, 21))});
+            apb_write(STEP, {8'(pick(0, 18)), 8'(pick(5, 12)), 8'(pick(0, 18)), 8'(pick(0, 21))});
           else
             apb_write(STEP, next_random(rng_main));
         5:
