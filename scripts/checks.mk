@@ -20,9 +20,9 @@ define need_files
 	done
 endef
 
-.PHONY: checks check-fourstate check-scan check-utilization check-vt
+.PHONY: checks check-fourstate check-reset-edge check-scan check-utilization check-vt
 
-checks: check-fourstate check-scan check-utilization check-vt
+checks: check-fourstate check-reset-edge check-scan check-utilization check-vt
 
 # ----------------------------------------------------------------------------
 # Four-state run after reset
@@ -46,6 +46,31 @@ check-fourstate:
 	        > $(FOURSTATE_DIR)/random_$$seed.log 2>&1; echo $$? > $(FOURSTATE_DIR)/random_$$seed.status; \
 	done
 	@bash scripts/fourstate_verdict.sh $(FOURSTATE_DIR) four_state $(addprefix random_,$(FOURSTATE_SEEDS))
+
+# ----------------------------------------------------------------------------
+# Reset assertion on clock edges
+# ----------------------------------------------------------------------------
+
+RESET_EDGE_DIR    = $(CHECKS)/reset_edge
+RESET_EDGE_RTL   ?= $(RTL) $(SRAM_MODELS)
+RESET_EDGE_FILES  = tests/reset_edge_tb.sv $(RESET_EDGE_RTL) $(KIT_CELLS)
+
+# A simulation cannot show a metastable flop, but it shows a synchronized reset
+# that changes between clock edges, which is where one would come from.
+check-reset-edge:
+	$(call need_files,$(RESET_EDGE_FILES),reset edge)
+	@rm -rf $(RESET_EDGE_DIR) && mkdir -p $(RESET_EDGE_DIR)
+	@$(CHECK_PINNED) $(call simulate,reset_edge_tb,$(RESET_EDGE_FILES)) \
+	    > $(RESET_EDGE_DIR)/reset_edge.log 2>&1; \
+	status=$$?; \
+	grep '^reset_edge:' $(RESET_EDGE_DIR)/reset_edge.log; \
+	if [ $$status -eq 0 ] && grep -q '^RESET EDGE PASS' $(RESET_EDGE_DIR)/reset_edge.log && \
+	    ! grep -q 'RESET EDGE FAIL' $(RESET_EDGE_DIR)/reset_edge.log; then \
+	    echo "PASS: reset edge"; \
+	else \
+	    tail -3 $(RESET_EDGE_DIR)/reset_edge.log; \
+	    echo "FAIL: reset edge, log in $(RESET_EDGE_DIR)/reset_edge.log"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
