@@ -205,6 +205,7 @@ module npml_tb;
 
   int  errors;
   int  reported;
+  int  reported_checks;
   bit  check_core;
   bit  check_apb;
   bit  apb_read_pending;
@@ -219,10 +220,11 @@ module npml_tb;
     end
   endtask
 
+  // Checks keep their own count of lines, so a flood of output mismatches cannot hide them
   task automatic report_failure(string message);
     errors++;
-    if (reported < 40) begin
-      reported++;
+    if (reported_checks < 40) begin
+      reported_checks++;
       $display("CHECK FAILED cycle %0d time %0.3f ns %s", cycle, $realtime, message);
     end
   endtask
@@ -930,6 +932,72 @@ module npml_tb;
     logic [31:0] data;
 
     stream(SMP_CHANNEL, DEC_ALIGNED, 0);
+
+    // rst_n falls within a pclk cycle of the slave seeing the acknowledge, after the write
+    // has taken effect. The watch reports it two edges later, no later than completion.
+    start_case("core_reset_before_completion");
+    for (int k = 0; k < 4; k++) begin
+      fork
+        begin
+          apb_transfer(1'b1, IRQ_EN, 32'(k + 1));
+          if (last_error !== 1'b1)
+            report_failure("IRQ_EN write with a core reset before completion ended without an error");
+          apb_release();
+        end
+        begin
+          @(posedge model.request);
+          wait (model.acknowledge_sync[1] === 1'b1);
+          @(negedge pclk);
+          #(2.2 * k);
+          rst_n = 1'b0;
+          wait_cycles(1 + 3 * k);
+          rst_n = 1'b1;
+        end
+      join
+      wait_handshake_idle();
+      wait_pclk(5);
+      read_expect(IRQ_EN, 32'h0, 1'b0);
+    end
+
+    // A one-cycle rst_n pulse meets a CTRL write that sets ADAPT_EN. At 1 ns after the
+    // request rises the clk side has not yet taken it, and the request is still up when
+    // that reset ends. At 4 ns the write has been taken and the reset undoes it. In the
+    // last pass the pulse comes first and the request rises as the clk side leaves its
+    // reset. Each time adaptation stays off and the next accesses are accepted.
+    start_case("core_reset_before_the_request_is_taken");
+    command(2, 6);
+    for (int k = 0; k < 3; k++) begin
+      wait_handshake_idle();
+      fork
+        begin
+          if (k == 2)
+            @(negedge pclk);
+          apb_transfer(1'b1, CTRL, CTRL_ALL, k == 2);
+          if (last_error !== 1'b1)
+            report_failure("CTRL write met by a core reset ended without an error");
+          apb_release();
+        end
+        begin
+          if (k == 2) begin
+            @(negedge pclk);
+            #0.4;
+          end else begin
+            @(posedge model.request);
+            #(k == 0 ? 1.0 : 4.0);
+          end
+          rst_n = 1'b0;
+          #(period_ns);
+          rst_n = 1'b1;
+        end
+      join
+      wait_handshake_idle();
+      wait_pclk(5);
+      read_expect(CTRL, 32'h1E, 1'b0);
+      write_expect(MAP0, 32'h0123_4567, 1'b0);
+      command(1, 6);
+      write_expect(MAP0, 32'h7654_3210, 1'b0);
+    end
+
     start_case("R3_core_reset_pulses_at_each_handshake_phase");
     for (int phase = 0; phase < 6; phase++)
       for (int w = 0; w < 3; w++) begin
@@ -1993,6 +2061,7 @@ module npml_tb;
     cycle = 0;
     errors = 0;
     reported = 0;
+    reported_checks = 0;
     check_core = 1'b0;
     check_apb = 1'b0;
     case_list = "";
