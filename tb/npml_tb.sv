@@ -1745,6 +1745,65 @@ module npml_tb;
       set_row(row, 0, 0, 0, 0, 0);
   endtask
 
+  // Every lane hits row 15 with |w| = 0.25 (65536 in 2^-18), and a row read lags the
+  // writes by seven groups. At mu_mae = 12 the MAE stops at the first read inside the dead
+  // band of 2^-7, and the six groups in flight add 4 LSB each, so it ends 2020 LSB short of
+  // 0.25. At mu_mae = 5 the four lanes give a loop gain of 1/8 per group, which rings past
+  // 0.25 by about 0.075 and is within 2^-7 after 60 groups.
+  localparam int MAE_TARGET = 65536;
+  localparam int MAE_BOUND  = 2048;
+
+  task automatic mae_dead_band();
+    int exponents [$];
+    int exponent;
+    int refused [2] = '{13, 18};
+    int starts [2] = '{0, 183501};
+    logic [31:0] step;
+    logic [31:0] data;
+
+    start_case("mae_exponent_range");
+    write_expect(CTRL, 32'h1E, 1'b0);
+    write_expect(STEP, STEP_RESET, 1'b0);
+    foreach (refused[k]) begin
+      step = (STEP_RESET & 32'hFFE0_FFFF) | (32'(refused[k]) << 16);
+      write_expect(STEP, step, 1'b1);
+      read_expect(STEP, STEP_RESET, 1'b0);
+    end
+    step = (STEP_RESET & 32'hFFE0_FFFF) | (32'd12 << 16);
+    write_expect(STEP, step, 1'b0);
+    read_expect(STEP, step, 1'b0);
+
+    start_case("mae_dead_band_at_mu_mae_5_and_12");
+    if ($value$plusargs("mae_exponent=%d", exponent))
+      exponents.push_back(exponent);
+    else
+      exponents = '{5, 12};
+    clear_rows();
+    set_target(0, 0, 0);
+    bits_const = 4'hF;
+    stream(SMP_FIXED, DEC_ALIGNED, 1);
+    foreach (exponents[e])
+      foreach (starts[k]) begin
+        write_expect(CTRL, 32'h1E, 1'b0);
+        write_expect(row_address(15, 4), 32'(starts[k]), 1'b0);
+        step = (STEP_RESET & 32'hFFE0_FFFF) | (32'(exponents[e]) << 16);
+        write_expect(STEP, step, exponents[e] > 12);
+        if (last_error !== 1'b0)
+          continue;
+        write_expect(CTRL, 32'h09, 1'b0);
+        wait_cycles(exponents[e] <= 5 ? 400 : 8192);
+        write_expect(CTRL, 32'h1E, 1'b0);
+        apb_read(row_address(15, 4), data);
+        $display("  mu_mae %0d from %0d: MAE %0d, %0d LSB from 0.25", exponents[e], starts[k], data,
+                 int'(data) - MAE_TARGET);
+        if (int'(data) < MAE_TARGET - MAE_BOUND || int'(data) > MAE_TARGET + MAE_BOUND)
+          report_failure($sformatf("MAE at %0d after settling at mu_mae = %0d from %0d, expected %0d +- %0d",
+                                   data, exponents[e], starts[k], MAE_TARGET, MAE_BOUND));
+      end
+    drain();
+    write_expect(STEP, STEP_RESET, 1'b0);
+  endtask
+
   task automatic run_review();
     int settle;
     int low;
@@ -1821,6 +1880,8 @@ module npml_tb;
     apb_read(row_address(15, 4), data);
     if (int'(data) < 63570 || int'(data) > 67502)
       report_failure($sformatf("MAE settled at %0d, expected 65536 within 3%%", data));
+
+    mae_dead_band();
 
     start_case("consecutive_groups_one_condition");
     write_expect(CTRL, 32'h1E, 1'b0);
