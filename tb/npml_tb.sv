@@ -270,6 +270,7 @@ module npml_tb;
   logic [3:0]  bits_const;
   int          bench_delay;
   int          noise_scale;
+  int          sample_offset;
 
   logic        sent_valid [256];
   logic [3:0]  sent_bits  [256];
@@ -328,7 +329,7 @@ module npml_tb;
       SMP_WHITE:  return quantize(1024 * symbol + gaussian(noise_scale));
       SMP_FIXED:  return 8'(32 * symbol + ((next_random(rng_core) & 1) ? 8 : -8));
       SMP_EXACT:  return 8'(32 * symbol);
-      SMP_OFFSET: return 8'(32 * symbol + 8);
+      SMP_OFFSET: return 8'(32 * symbol + sample_offset);
       default:    return 8'(next_random(rng_core));
     endcase
   endfunction
@@ -1804,6 +1805,35 @@ module npml_tb;
     write_expect(STEP, STEP_RESET, 1'b0);
   endtask
 
+  // Every error is 1/16 and every row has p1 = 2^-3 + 2^-18, so each lane's accumulator
+  // ends 16 LSB (2^-22) below the rounding step of w from 3 to 4 LSB. Only MAE adapts, so
+  // the rows stay on that step and every MAE settles at |w| = 3 LSB (12288).
+  task automatic whitening_rounding_step();
+    logic [31:0] data;
+
+    start_case("whitening_at_a_rounding_step");
+    write_expect(CTRL, 32'h1E, 1'b0);
+    drain();
+    for (int row = 0; row < CONDITIONS; row++)
+      set_row(row, 32769, 0, 0, 0, 0);
+    set_target(0, 0, 0);
+    write_expect(STEP, (STEP_RESET & 32'hFFE0_FFFF) | (32'd5 << 16), 1'b0);
+    sample_offset = 2;
+    stream(SMP_OFFSET, DEC_ALIGNED, 0);
+    wait_cycles(bench_delay + 4);
+    write_expect(CTRL, 32'h09, 1'b0);
+    wait_cycles(1500);
+    write_expect(CTRL, 32'h1E, 1'b0);
+    drain();
+    sample_offset = 8;
+    for (int row = 0; row < CONDITIONS; row++) begin
+      apb_read(row_address(row, 4), data);
+      if (int'(data) < 12288 - 64 || int'(data) > 12288 + 64)
+        report_failure($sformatf("row %0d MAE at %0d with w on a rounding step, expected 12288 +- 64", row, data));
+    end
+    write_expect(STEP, STEP_RESET, 1'b0);
+  endtask
+
   task automatic run_review();
     int settle;
     int low;
@@ -1882,6 +1912,7 @@ module npml_tb;
       report_failure($sformatf("MAE settled at %0d, expected 65536 within 3%%", data));
 
     mae_dead_band();
+    whitening_rounding_step();
 
     start_case("consecutive_groups_one_condition");
     write_expect(CTRL, 32'h1E, 1'b0);
@@ -2066,7 +2097,12 @@ module npml_tb;
       write_expect(CTRL, CTRL_ALL, 1'b0);
       if (!model.busy)
         report_failure("CTRL write did not meet the command");
-      wait_cycles(20);
+      // slots 1 to 3 carry LMS writes alone, which wait for the command to end
+      repeat (20) begin
+        @(negedge clk);
+        if (model.busy && upd_valid[3:1] != 3'h0)
+          report_failure("an LMS write reached the update bus while a command ran");
+      end
       write_expect(CTRL, 32'h1E, 1'b0);
       wait_command_done();
     end
@@ -2158,6 +2194,7 @@ module npml_tb;
     bits_const = 4'h0;
     bench_delay = 16;
     noise_scale = 100;
+    sample_offset = 8;
     channel_noise_last = 0;
     for (int i = 0; i < 4; i++)
       channel_symbol[i] = 1;
