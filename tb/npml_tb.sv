@@ -2111,6 +2111,46 @@ module npml_tb;
   endtask
 
   // ==========================================================================
+  // Run: short core reset before an access
+  // ==========================================================================
+
+  // A one-cycle rst_n pulse falls in the pclk cycle before edge n, and the access starts
+  // at edge n + skip. The watch shows the reset from edge n + 2 to edge n + 3, so each of
+  // these accesses must end in error, and none may take effect after the clk side has
+  // left its reset (the interface allows an effect only at an edge A before the reset).
+  task automatic run_short_core_reset();
+    real delays [3] = '{0.4, 2.1, 4.3};
+    start_case("access_starting_after_a_short_core_reset");
+    stream(SMP_CHANNEL, DEC_ALIGNED, 0);
+    for (int skip = 0; skip < 4; skip++)
+      foreach (delays[k]) begin
+        fork
+          begin
+            @(negedge pclk);
+            #(delays[k]);
+            rst_n = 1'b0;
+            #(period_ns);
+            rst_n = 1'b1;
+          end
+          begin
+            @(negedge pclk);
+            wait_pclk(skip);
+            apb_transfer(1'b1, IRQ_EN, 32'(k + 1), 1'b1);
+            if (last_error !== 1'b1)
+              report_failure($sformatf("IRQ_EN write starting %0d edges after a core reset ended without an error",
+                                       skip));
+            apb_release();
+          end
+        join
+        wait_handshake_idle();
+        wait_pclk(5);
+        read_expect(IRQ_EN, 32'h0, 1'b0);
+      end
+    drain();
+    read_back_coefficients();
+  endtask
+
+  // ==========================================================================
   // Final report
   // ==========================================================================
 
@@ -2215,6 +2255,7 @@ module npml_tb;
       "review":     run_review();
       "random":     run_random();
       "busy":       run_busy();
+      "short_core_reset": run_short_core_reset();
       default: begin
         report_failure({"unknown test ", test_name});
       end
