@@ -49,6 +49,9 @@ module npml #(
     // ------------------------------------------------------------------------
 
     wire                    reset;
+    wire                    core_reset_watch;
+    wire                    core_reset_watched;
+    wire                    request_ready;
 
     wire                    group_valid;
     wire [3:0]              group_bits;
@@ -145,39 +148,56 @@ module npml #(
     // Reset, APB and control
     // ------------------------------------------------------------------------
 
+    // The core stays in reset until the APB side's watch of rst_n has risen
+    // and fallen, so that no request raised before the watch saw a short
+    // pulse is taken after it.
+    npml_sync #(
+        .STAGES      (3),
+        .RESET_VALUE (1'b0)
+    ) u_watch_sync (
+        .clk   (clk),
+        .reset (1'b0),
+        .d     (core_reset_watch),
+        .q     (core_reset_watched)
+    );
+
     npml_reset_sync #(
-        .STAGES     (2)
+        .STAGES      (2),
+        .WAIT_EXTEND (1)
     ) u_reset_sync (
         .clk        (clk),
         .reset_n_in (rst_n),
         .test_mode  (test_mode),
+        .extend     (core_reset_watched),
         .reset      (reset)
     );
 
     npml_apb #(
         .CONDITIONS  (CONDITIONS)
     ) u_apb (
-        .pclk        (pclk),
-        .presetn     (presetn),
-        .rst_n       (rst_n),
-        .test_mode   (test_mode),
-        .apb_psel    (apb_psel),
-        .apb_penable (apb_penable),
-        .apb_pwrite  (apb_pwrite),
-        .apb_paddr   (apb_paddr),
-        .apb_pwdata  (apb_pwdata),
-        .apb_prdata  (apb_prdata),
-        .apb_pready  (apb_pready),
-        .apb_pslverr (apb_pslverr),
-        .irq         (irq),
-        .apb_request (apb_request),
-        .apb_address (apb_address),
-        .apb_write   (apb_write),
-        .apb_wdata   (apb_wdata),
-        .apb_ack     (apb_ack),
-        .apb_rdata   (apb_rdata),
-        .apb_slverr  (apb_slverr),
-        .irq_level   (irq_level)
+        .pclk             (pclk),
+        .presetn          (presetn),
+        .rst_n            (rst_n),
+        .test_mode        (test_mode),
+        .apb_psel         (apb_psel),
+        .apb_penable      (apb_penable),
+        .apb_pwrite       (apb_pwrite),
+        .apb_paddr        (apb_paddr),
+        .apb_pwdata       (apb_pwdata),
+        .apb_prdata       (apb_prdata),
+        .apb_pready       (apb_pready),
+        .apb_pslverr      (apb_pslverr),
+        .irq              (irq),
+        .apb_request      (apb_request),
+        .apb_address      (apb_address),
+        .apb_write        (apb_write),
+        .apb_wdata        (apb_wdata),
+        .apb_ack          (apb_ack),
+        .apb_rdata        (apb_rdata),
+        .apb_slverr       (apb_slverr),
+        .irq_level        (irq_level),
+        .core_reset_watch (core_reset_watch),
+        .core_ready       (request_ready)
     );
 
     npml_regs #(
@@ -194,6 +214,7 @@ module npml #(
         .apb_rdata            (apb_rdata),
         .apb_slverr           (apb_slverr),
         .irq_level            (irq_level),
+        .request_ready        (request_ready),
         .cfg_adapt_en         (cfg_adapt_en),
         .cfg_tap_en           (cfg_tap_en),
         .cfg_bias_en          (cfg_bias_en),

@@ -31,13 +31,17 @@ module npml_apb #(
     input  wire        apb_ack,
     input  wire [31:0] apb_rdata,
     input  wire        apb_slverr,
-    input  wire        irq_level
+    input  wire        irq_level,
+
+    output wire        core_reset_watch,
+    input  wire        core_ready
 );
 
     localparam [31:0] ID_VALUE = {16'h4E50, 8'h01, CONDITIONS[7:0]};
 
     wire preset;
     wire core_in_reset;
+    wire core_ready_seen;
     wire ack_seen;
     wire id_access;
     reg  [1:0] ack_delay;
@@ -52,6 +56,7 @@ module npml_apb #(
         .clk        (pclk),
         .reset_n_in (presetn),
         .test_mode  (test_mode),
+        .extend     (1'b0),
         .reset      (preset)
     );
 
@@ -62,7 +67,22 @@ module npml_apb #(
         .clk        (pclk),
         .reset_n_in (rst_n),
         .test_mode  (test_mode),
+        .extend     (1'b0),
         .reset      (core_in_reset)
+    );
+
+    assign core_reset_watch = core_in_reset;
+
+    // The core reports when it has seen the request low after its reset.
+    // Until then a transfer waits, because the core would ignore its request.
+    npml_sync #(
+        .STAGES      (3),
+        .RESET_VALUE (1'b0)
+    ) u_ready_sync (
+        .clk   (pclk),
+        .reset (preset),
+        .d     (core_ready),
+        .q     (core_ready_seen)
     );
 
     // Resets high so that no request is raised before the real acknowledge has been seen low
@@ -139,7 +159,7 @@ module npml_apb #(
                 apb_prdata  <= 32'd0;
                 apb_pready  <= 1'b1;
                 apb_pslverr <= 1'b1;
-            end else if (!ack_seen) begin
+            end else if (!ack_seen && core_ready_seen) begin
                 apb_request <= 1'b1;
                 apb_address <= apb_paddr[11:2];
                 apb_write   <= apb_pwrite;

@@ -18,6 +18,7 @@ module npml_regs #(
     output reg  [31:0]  apb_rdata,
     output reg          apb_slverr,
     output reg          irq_level,
+    output wire         request_ready,
 
     output reg          cfg_adapt_en,
     output reg          cfg_tap_en,
@@ -112,6 +113,8 @@ module npml_regs #(
     );
 
     assign access = request_seen & request_low_seen & !apb_ack & !ack_pending;
+
+    assign request_ready = request_low_seen;
 
     // ------------------------------------------------------------------------
     // Address decode and write checks

@@ -4,16 +4,20 @@
 // ============================================================================
 
 module npml_reset_sync #(
-    parameter STAGES = 2
+    parameter STAGES      = 2,
+    parameter WAIT_EXTEND = 0
 ) (
     input  wire clk,
     input  wire reset_n_in,
     input  wire test_mode,
+    input  wire extend,
     output wire reset
 );
 
     reg [STAGES-1:0] stage;
+    reg              extend_seen;
     reg [1:0]        hold;
+    wire             extend_done;
 
     always @(posedge clk or negedge reset_n_in) begin
         if (!reset_n_in)
@@ -22,12 +26,24 @@ module npml_reset_sync #(
             stage <= {stage[STAGES-2:0], 1'b1};
     end
 
+    // With WAIT_EXTEND the reset lasts until extend has risen and fallen
+    // again, however short the port pulse, so that another domain that
+    // watches the same port has seen it. extend must come from a synchronizer.
+    always @(posedge clk or negedge reset_n_in) begin
+        if (!reset_n_in)
+            extend_seen <= 1'b0;
+        else if (extend)
+            extend_seen <= 1'b1;
+    end
+
+    assign extend_done = (WAIT_EXTEND == 0) | extend_seen;
+
     // The stages clear at once, so their output may change inside a setup
     // window. Two plain flops move the assertion onto a clock edge before any
     // register or clock gate sees it, to avoid a reset that only part of the
     // logic takes in its first cycle.
     always @(posedge clk) begin
-        hold <= {hold[0], !stage[STAGES-1]};
+        hold <= {hold[0], !stage[STAGES-1] | extend | !extend_done};
     end
 
     wire stage_reset;

@@ -93,7 +93,7 @@ reason = "the APB slave starts a transfer in its setup phase and raises pready n
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_reset_sync.stage*", "u_apb.u_core_reset_watch.stage*"]
+to     = ["u_reset_sync.stage*", "u_reset_sync.extend_seen*", "u_apb.u_core_reset_watch.stage*"]
 modes  = ["func"]
 reason = "rst_n asserts asynchronously and is released through a two-flop reset synchronizer in each domain that watches it"
 
@@ -115,6 +115,18 @@ scheme = "synchroniser"
 from   = ["u_regs.apb_ack"]
 stages = 3
 reason = "APB acknowledge into pclk, one flop longer than the irq synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.u_core_reset_watch.hold*"]
+stages = 3
+reason = "pclk watch of rst_n into clk, which holds the core in reset until the watch has risen and fallen"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.request_low_seen"]
+stages = 3
+reason = "core ready for requests after its reset, into pclk, so that no request is raised that the core would ignore"
 
 [[crossing]]
 scheme = "synchroniser"
