@@ -156,9 +156,13 @@ showed.
      - Two flip-flops without reset follow each synchronizer and alone drive
        the reset, so it asserts on a clock edge. The APB slave ends a transfer
        two ``pclk`` edges after the acknowledge, so a ``clk`` reset before
-       the acknowledge is still reported (section 7.2).
+       the acknowledge is still reported. Because the watch of ``rst_n`` now
+       reports late, the ``clk`` reset holds until the watch has risen and
+       fallen, and the slave raises a request only once the ``clk`` side is
+       seen ready, so a request raised just after a short pulse is neither
+       taken after the reset nor left waiting (section 7.2).
      - ``make check-reset-edge``, resets dropped at offsets across the clock
-       periods, and ``+test=handshake``
+       periods, ``+test=handshake`` and ``+test=short_core_reset``
    * - R14
      - After a one-cycle ``rst_n`` pulse just after the request of a CTRL
        write rises, a request synchronizer that resets to 0 looks like the

@@ -65,9 +65,10 @@ A sample group is taken at each ``clk`` edge at which ``smp_valid`` is high,
 and a decision group at each edge at which ``dec_valid`` is high. There is no
 backpressure. The decision group taken at edge t belongs to the sample group
 taken at edge t - ``DECISION_DELAY``. Edges are counted from edge 0, the first
-edge at which the synchronized ``clk`` reset is inactive. It is the fifth
-``clk`` edge after ``rst_n`` rises, or the sixth when ``rst_n`` rises close to
-an edge.
+edge at which the synchronized ``clk`` reset is inactive. It is the sixth
+``clk`` edge after the ``pclk`` watch of ``rst_n`` falls, or the seventh when
+it falls close to an edge, and the watch falls at the fourth ``pclk`` edge after
+``rst_n`` rises (Danderyd-NPML Specification, section 7.2).
 
 ==============================================  ========================================================
 Case                                            Outcome
@@ -141,6 +142,7 @@ Step                             Edge
 ID access, or any access while   ``apb_pready`` high after P0, transfer ends at P1 (no wait state)
 the ``clk`` domain is in reset
 request raised                   P0, or the first later P edge at which the previous acknowledge is seen low
+                                 and the ``clk`` side is seen ready after its reset
 access performed (A)             fourth ``clk`` edge after the request rises, fifth with a late synchronizer
 acknowledge raised               A, or A + 1 for a STATUS write
 ``apb_pready`` raised            sixth P edge after the acknowledge rises, request dropped at the same edge
@@ -431,9 +433,14 @@ that the reset cut short (section 7).
      - ``rst_n`` stayed high until at least the second P edge before
        ``apb_pready`` rose, so the access took effect at A before any ``clk``
        reset
+   * - access started before the watch shows a short ``rst_n`` pulse
+     - ends with ``apb_pslverr`` when the watch rises, and is never taken by
+       the ``clk`` side, which stays in reset until the watch has fallen
    * - first access after ``rst_n`` is released
-     - proceeds normally when its P0 follows the fourth P edge after ``rst_n``
-       rises
+     - ends with ``apb_pslverr`` while the watch still shows the reset (up to
+       the fourth P edge after ``rst_n`` rises), then waits with
+       ``apb_pready`` low until the ``clk`` side is seen ready, four or five P
+       edges after the watch falls, and proceeds normally
    * - access while ``presetn`` is asserted
      - no transfer completes
    * - access in flight when ``presetn`` is asserted

@@ -339,20 +339,31 @@ edge. All other flip-flops take the synchronized reset synchronously, because
 the kit's scan flip-flops have no asynchronous reset. Every clock gate is
 forced open while its domain's synchronized reset is asserted, so that each
 register with a reset value takes it. Both clocks must therefore run during
-reset. A reset pulse of any width asserts the synchronized reset for at least
-one edge of its clock, and a longer reset holds it until the fourth edge after
-the port rises.
+reset. The ``presetn`` reset holds until the fourth ``pclk`` edge after the
+port rises.
 
 The ``pclk`` side watches ``rst_n`` through a separate reset synchronizer of the
 same form, so it sees a ``clk`` reset pulse of any width, two ``pclk`` edges
-after the synchronizer catches it. While it shows the ``clk`` domain in reset,
-the slave ends each access but ID with an error and raises no request. The
-slave ends a transfer two ``pclk`` edges after it sees the acknowledge, so that
-a ``clk`` reset that came before the acknowledge still ends the transfer in
-error. The request synchronizer in ``clk`` and the
+after the synchronizer catches it. While the watch shows the ``clk`` domain in
+reset, the slave ends each access but ID with an error and raises no request.
+The slave ends a transfer two ``pclk`` edges after it sees the acknowledge, so
+that a ``clk`` reset that came before the acknowledge still ends the transfer
+in error.
+
+Because the watch reports late, the ``clk`` reset must outlast it. The watch
+output passes a three-flop synchronizer into ``clk``, and the ``clk`` reset
+holds until that synchronized watch has risen and fallen again, however short
+the ``rst_n`` pulse. Otherwise a short pulse could end before the watch showed
+it, and a request raised in between would be taken after the reset and still
+end in error. The ``clk`` reset therefore ends at the sixth ``clk`` edge after
+the watch falls (the seventh when close), and the watch falls at the fourth
+``pclk`` edge after ``rst_n`` rises. This also needs ``pclk`` running. The request synchronizer in ``clk`` and the
 acknowledge synchronizer in ``pclk`` both reset to 1. After either reset a side
 therefore waits until it has seen the other side's signal low, and the ``clk``
-side also needs the request to have been low since its reset ended. No access
+side also needs the request to have been low since its reset ended. That
+seen-low flag passes a three-flop synchronizer into ``pclk``, and a transfer
+waits for it before the slave raises its request, so at any ratio of the two
+clocks no request is raised that the ``clk`` side would ignore. No access
 is lost or repeated unseen this way, and no port accepts a transfer while the
 logic behind it is in reset.
 
