@@ -65,8 +65,8 @@ A sample group is taken at each ``clk`` edge at which ``smp_valid`` is high,
 and a decision group at each edge at which ``dec_valid`` is high. There is no
 backpressure. The decision group taken at edge t belongs to the sample group
 taken at edge t - ``DECISION_DELAY``. Edges are counted from edge 0, the first
-edge at which the synchronized ``clk`` reset is inactive. It is the sixth
-``clk`` edge after the ``pclk`` watch of ``rst_n`` falls, or the seventh when
+edge at which the synchronized ``clk`` reset is inactive. It is the fourth
+``clk`` edge after the ``pclk`` watch of ``rst_n`` falls, or the fifth when
 it falls close to an edge, and the watch falls at the fourth ``pclk`` edge after
 ``rst_n`` rises (Danderyd-NPML Specification, section 7.2).
 

@@ -355,8 +355,8 @@ output passes a three-flop synchronizer into ``clk``, and the ``clk`` reset
 holds until that synchronized watch has risen and fallen again, however short
 the ``rst_n`` pulse. Otherwise a short pulse could end before the watch showed
 it, and a request raised in between would be taken after the reset and still
-end in error. The ``clk`` reset therefore ends at the sixth ``clk`` edge after
-the watch falls (the seventh when close), and the watch falls at the fourth
+end in error. The ``clk`` reset therefore ends at the fourth ``clk`` edge after
+the watch falls (the fifth when close), and the watch falls at the fourth
 ``pclk`` edge after ``rst_n`` rises. This also needs ``pclk`` running. The request synchronizer in ``clk`` and the
 acknowledge synchronizer in ``pclk`` both reset to 1. After either reset a side
 therefore waits until it has seen the other side's signal low, and the ``clk``

@@ -15,9 +15,8 @@ module npml_reset_sync #(
 );
 
     reg [STAGES-1:0] stage;
-    reg              extend_seen;
     reg [1:0]        hold;
-    wire             extend_done;
+    reg              extend_seen;
 
     always @(posedge clk or negedge reset_n_in) begin
         if (!reset_n_in)
@@ -26,31 +25,30 @@ module npml_reset_sync #(
             stage <= {stage[STAGES-2:0], 1'b1};
     end
 
-    // With WAIT_EXTEND the reset lasts until extend has risen and fallen
-    // again, however short the port pulse, so that another domain that
-    // watches the same port has seen it. extend must come from a synchronizer.
-    always @(posedge clk or negedge reset_n_in) begin
-        if (!reset_n_in)
-            extend_seen <= 1'b0;
-        else if (extend)
-            extend_seen <= 1'b1;
-    end
-
-    assign extend_done = (WAIT_EXTEND == 0) | extend_seen;
-
     // The stages clear at once, so their output may change inside a setup
     // window. Two plain flops move the assertion onto a clock edge before any
     // register or clock gate sees it, to avoid a reset that only part of the
     // logic takes in its first cycle.
     always @(posedge clk) begin
-        hold <= {hold[0], !stage[STAGES-1] | extend | !extend_done};
+        hold <= {hold[0], !stage[STAGES-1]};
+    end
+
+    // With WAIT_EXTEND the reset lasts until extend has risen and fallen
+    // after the port pulse, however short the pulse, so that another domain
+    // that watches the same port has seen it. extend must come from a
+    // synchronizer, and rises later than hold.
+    always @(posedge clk) begin
+        if (extend)
+            extend_seen <= 1'b1;
+        else if (hold[1])
+            extend_seen <= 1'b0;
     end
 
     wire stage_reset;
     wire port_reset;
     wire test_mode_n;
 
-    assign stage_reset = hold[1];
+    assign stage_reset = hold[1] | extend | ((WAIT_EXTEND != 0) & !extend_seen);
 
     // Test mode takes the reset from the port. The bypass is built from kit
     // cells because synthesis maps a plain mux here with a consensus term that

@@ -93,7 +93,7 @@ reason = "the APB slave starts a transfer in its setup phase and raises pready n
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_reset_sync.stage*", "u_reset_sync.extend_seen*", "u_apb.u_core_reset_watch.stage*"]
+to     = ["u_reset_sync.stage*", "u_apb.u_core_reset_watch.stage*"]
 modes  = ["func"]
 reason = "rst_n asserts asynchronously and is released through a two-flop reset synchronizer in each domain that watches it"
 
@@ -105,10 +105,11 @@ modes  = ["func"]
 reason = "presetn asserts asynchronously and is released through a two-flop reset synchronizer"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_apb.apb_request"]
-stages = 3
-reason = "APB request into clk, four-phase handshake"
+scheme   = "synchroniser"
+from     = ["u_apb.apb_request"]
+stages   = 3
+gated_by = ["u_reset_sync.extend_seen*", "u_watch_sync.stage*"]
+reason   = "APB request into clk, four-phase handshake; its stages take the clk reset, which holds until the pclk watch of rst_n has risen and fallen"
 
 [[crossing]]
 scheme = "synchroniser"
