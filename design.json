@@ -43,7 +43,8 @@
       "+test=review",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=busy +clk_ns=25"
+      "+test=busy +clk_ns=25",
+      "+test=short_core_reset"
     ]
   },
   "spec": "doc/specification.rst",

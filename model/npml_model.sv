@@ -159,9 +159,22 @@ module npml_model #(
     core_watch_hold <= {core_watch_hold[0], !core_watch_sync[1]};
   end
 
-  wire core_reset  = test_mode ? !rst_n   : core_reset_hold[1];
-  wire apb_reset   = test_mode ? !presetn : apb_reset_hold[1];
-  wire core_down   = test_mode ? !rst_n   : core_watch_hold[1];
+  wire apb_reset = test_mode ? !presetn : apb_reset_hold[1];
+  wire core_down = test_mode ? !rst_n   : core_watch_hold[1];
+
+  // The clk reset holds until the watch, relayed into clk, has risen and fallen
+  logic [2:0] watch_relay;
+  logic       watch_seen;
+
+  always @(posedge clk) begin
+    watch_relay <= {watch_relay[1:0], core_down};
+    if (watch_relay[2])
+      watch_seen <= 1'b1;
+    else if (core_reset_hold[1])
+      watch_seen <= 1'b0;
+  end
+
+  wire core_reset = test_mode ? !rst_n : core_reset_hold[1] || watch_relay[2] || !watch_seen;
 
   // ==========================================================================
   // Crossing registers
@@ -175,6 +188,7 @@ module npml_model #(
 
   // clk side
   logic        acknowledge;
+  logic        core_ready;
   logic [31:0] response_data;
   logic        response_error;
   logic        irq_level;
@@ -433,6 +447,7 @@ module npml_model #(
       for (int j = 0; j < 4; j++)
         last_error[j] = 0;
       request_seen_low   = 1'b0;
+      core_ready        <= 1'b0;
       ack_pending        = 0;
       if (busy && command_op == OP_SAVE)
         context_defined[command_context] = 1'b0;
@@ -475,6 +490,7 @@ module npml_model #(
       status_clear_write = 1'b0;
       if (!request_sync[2])
         request_seen_low = 1'b1;
+      core_ready <= request_seen_low;
       if (acknowledge && !request_sync[2]) begin
         acknowledge <= 1'b0;
       end else if (!acknowledge && ack_pending == 0 && request_sync[2] && request_seen_low) begin
@@ -911,10 +927,12 @@ module npml_model #(
 
   logic [2:0] acknowledge_sync;
   logic [1:0] acknowledge_delay;
+  logic [2:0] ready_sync;
   logic [1:0] irq_sync;
 
   // The acknowledge synchronizer resets to ones, so after an APB reset no request is raised
-  // before the acknowledge has been seen low.
+  // before the acknowledge has been seen low. The ready synchronizer resets to zero, and a
+  // transfer waits until the clk side has seen the request low since its own reset.
   always @(posedge pclk) begin
     if (apb_reset) begin
       request          <= 1'b0;
@@ -926,10 +944,12 @@ module npml_model #(
       apb_prdata       <= 32'h0;
       acknowledge_sync  <= 3'b111;
       acknowledge_delay <= 2'b00;
+      ready_sync        <= 3'b000;
       irq_sync          <= 2'b00;
     end else begin
       acknowledge_sync  <= {acknowledge_sync[1:0], acknowledge};
       acknowledge_delay <= {acknowledge_delay[0], acknowledge_sync[2] && request};
+      ready_sync        <= {ready_sync[1:0], core_ready};
       irq_sync          <= {irq_sync[0], irq_level};
       if (apb_pready) begin
         apb_pready  <= 1'b0;
@@ -957,7 +977,7 @@ module npml_model #(
           apb_pready  <= 1'b1;
           apb_pslverr <= 1'b1;
           apb_prdata  <= 32'h0;
-        end else if (!acknowledge_sync[2]) begin
+        end else if (!acknowledge_sync[2] && ready_sync[2]) begin
           request       <= 1'b1;
           request_addr  <= apb_paddr;
           request_write <= apb_pwrite;

@@ -541,9 +541,6 @@ module npml_tb;
     @(negedge pclk);
     presetn = 1'b1;
     wait_pclk(3);
-    // With clk slower than pclk the watch of rst_n releases before the clk side has seen the
-    // request low, and a request raised in between is never taken. The first access waits.
-    wait (model.request_seen_low === 1'b1);
   endtask
 
   // Quiet the stream and let every group in flight reach the bus
@@ -2114,37 +2111,55 @@ module npml_tb;
   // Run: short core reset before an access
   // ==========================================================================
 
-  // A one-cycle rst_n pulse falls in the pclk cycle before edge n, and the access starts
-  // at edge n + skip. The watch shows the reset from edge n + 2 to edge n + 3, so each of
-  // these accesses must end in error, and none may take effect after the clk side has
-  // left its reset (the interface allows an effect only at an edge A before the reset).
+  // A one-cycle rst_n pulse falls in the pclk cycle before edge n, and the access starts at
+  // edge n + skip. The watch shows the reset at edges n + 2 and n + 3, and at n + 4 when the
+  // pulse spans edge n. An access that meets it must end in error and take no effect, because
+  // the clk side stays in reset until the watch has fallen. A later access waits for the clk
+  // side to be ready and must end without error and take effect. +pulse_ns sets the width.
   task automatic run_short_core_reset();
-    real delays [3] = '{0.4, 2.1, 4.3};
+    real  delays [3] = '{0.4, 2.1, 4.3};
+    bit   watched;
+    logic write_error;
     start_case("access_starting_after_a_short_core_reset");
     stream(SMP_CHANNEL, DEC_ALIGNED, 0);
-    for (int skip = 0; skip < 4; skip++)
+    for (int skip = 0; skip < 7; skip++)
       foreach (delays[k]) begin
         fork
           begin
             @(negedge pclk);
             #(delays[k]);
             rst_n = 1'b0;
-            #(period_ns);
+            #(pulse_ns);
             rst_n = 1'b1;
           end
           begin
             @(negedge pclk);
             wait_pclk(skip);
+            watched = 1'b0;
+            fork
+              forever begin
+                @(posedge pclk);
+                if (model.core_down === 1'b1)
+                  watched = 1'b1;
+              end
+            join_none
             apb_transfer(1'b1, IRQ_EN, 32'(k + 1), 1'b1);
-            if (last_error !== 1'b1)
+            disable fork;
+            write_error = last_error;
+            if (skip < 4 && write_error !== 1'b1)
               report_failure($sformatf("IRQ_EN write starting %0d edges after a core reset ended without an error",
                                        skip));
+            if (write_error !== watched)
+              report_failure($sformatf("IRQ_EN write starting %0d edges after a core reset ended with pslverr %b, watch %b",
+                                       skip, write_error, watched));
             apb_release();
           end
         join
         wait_handshake_idle();
         wait_pclk(5);
-        read_expect(IRQ_EN, 32'h0, 1'b0);
+        read_expect(IRQ_EN, write_error === 1'b0 ? 32'(k + 1) : 32'h0, 1'b0);
+        if (write_error === 1'b0)
+          write_expect(IRQ_EN, 32'h0, 1'b0);
       end
     drain();
     read_back_coefficients();
@@ -2175,6 +2190,7 @@ module npml_tb;
   string test_name;
   int    seed;
   real   watchdog_us;
+  real   pulse_ns;
 
   initial begin
     // a run may slow clk below pclk, so that a command outlasts an APB transfer
@@ -2188,6 +2204,8 @@ module npml_tb;
       seed = 1;
     if (!$value$plusargs("watchdog_us=%f", watchdog_us))
       watchdog_us = 400.0;
+    if (!$value$plusargs("pulse_ns=%f", pulse_ns))
+      pulse_ns = period_ns;
     rng_core = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed);
     rng_apb  = 64'hD1B5_4A32_D192_ED03 ^ longint'(seed);
     rng_main = 64'h8CB9_2BA7_2F3D_8DD7 ^ longint'(seed);
