@@ -49,8 +49,6 @@ module npml #(
     // ------------------------------------------------------------------------
 
     wire                    reset;
-    wire                    core_reset_watch;
-    wire                    core_reset_watched;
     wire                    request_ready;
 
     wire                    group_valid;
@@ -148,27 +146,16 @@ module npml #(
     // Reset, APB and control
     // ------------------------------------------------------------------------
 
-    // The core stays in reset until the APB side's watch of rst_n has risen
-    // and fallen, so that no request raised before the watch saw a short
-    // pulse is taken after it.
-    npml_sync #(
-        .STAGES      (3),
-        .RESET_VALUE (1'b0)
-    ) u_watch_sync (
-        .clk   (clk),
-        .reset (1'b0),
-        .d     (core_reset_watch),
-        .q     (core_reset_watched)
-    );
-
+    // The core reset outlasts the APB side's watch of rst_n, so that a
+    // request raised before the watch shows a short pulse is dropped before
+    // the core can take it.
     npml_reset_sync #(
-        .STAGES      (2),
-        .WAIT_EXTEND (1)
+        .STAGES     (2),
+        .STRETCH    (63)
     ) u_reset_sync (
         .clk        (clk),
         .reset_n_in (rst_n),
         .test_mode  (test_mode),
-        .extend     (core_reset_watched),
         .reset      (reset)
     );
 
@@ -196,7 +183,6 @@ module npml #(
         .apb_rdata        (apb_rdata),
         .apb_slverr       (apb_slverr),
         .irq_level        (irq_level),
-        .core_reset_watch (core_reset_watch),
         .core_ready       (request_ready)
     );
 

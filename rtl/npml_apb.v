@@ -32,8 +32,6 @@ module npml_apb #(
     input  wire [31:0] apb_rdata,
     input  wire        apb_slverr,
     input  wire        irq_level,
-
-    output wire        core_reset_watch,
     input  wire        core_ready
 );
 
@@ -42,6 +40,7 @@ module npml_apb #(
     wire preset;
     wire core_in_reset;
     wire core_ready_seen;
+    reg  watch_delay;
     wire ack_seen;
     wire id_access;
     reg  [1:0] ack_delay;
@@ -56,7 +55,6 @@ module npml_apb #(
         .clk        (pclk),
         .reset_n_in (presetn),
         .test_mode  (test_mode),
-        .extend     (1'b0),
         .reset      (preset)
     );
 
@@ -67,14 +65,13 @@ module npml_apb #(
         .clk        (pclk),
         .reset_n_in (rst_n),
         .test_mode  (test_mode),
-        .extend     (1'b0),
         .reset      (core_in_reset)
     );
 
-    assign core_reset_watch = core_in_reset;
-
     // The core reports when it has seen the request low after its reset.
     // Until then a transfer waits, because the core would ignore its request.
+    // The watch is also held one edge, so that the ready flag of a core that
+    // is still in reset has arrived when the watch falls.
     npml_sync #(
         .STAGES      (3),
         .RESET_VALUE (1'b0)
@@ -86,6 +83,10 @@ module npml_apb #(
     );
 
     // Resets high so that no request is raised before the real acknowledge has been seen low
+    always @(posedge pclk) begin
+        watch_delay <= core_in_reset;
+    end
+
     npml_sync #(
         .STAGES      (3),
         .RESET_VALUE (1'b1)
@@ -159,7 +160,7 @@ module npml_apb #(
                 apb_prdata  <= 32'd0;
                 apb_pready  <= 1'b1;
                 apb_pslverr <= 1'b1;
-            end else if (!ack_seen && core_ready_seen) begin
+            end else if (!ack_seen && core_ready_seen && !watch_delay) begin
                 apb_request <= 1'b1;
                 apb_address <= apb_paddr[11:2];
                 apb_write   <= apb_pwrite;

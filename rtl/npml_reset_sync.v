@@ -4,19 +4,18 @@
 // ============================================================================
 
 module npml_reset_sync #(
-    parameter STAGES      = 2,
-    parameter WAIT_EXTEND = 0
+    parameter STAGES  = 2,
+    parameter STRETCH = 0
 ) (
     input  wire clk,
     input  wire reset_n_in,
     input  wire test_mode,
-    input  wire extend,
     output wire reset
 );
 
     reg [STAGES-1:0] stage;
     reg [1:0]        hold;
-    reg              extend_seen;
+    wire             stretching;
 
     always @(posedge clk or negedge reset_n_in) begin
         if (!reset_n_in)
@@ -33,22 +32,31 @@ module npml_reset_sync #(
         hold <= {hold[0], !stage[STAGES-1]};
     end
 
-    // With WAIT_EXTEND the reset lasts until extend has risen and fallen
-    // after the port pulse, however short the pulse, so that another domain
-    // that watches the same port has seen it. extend must come from a
-    // synchronizer, and rises later than hold.
-    always @(posedge clk) begin
-        if (extend)
-            extend_seen <= 1'b1;
-        else if (hold[1])
-            extend_seen <= 1'b0;
-    end
+    // STRETCH holds the reset for that many more cycles after the port
+    // releases, however short its pulse, so that another domain that watches
+    // the same port sees the pulse while this one is still in reset.
+    generate
+        if (STRETCH > 0) begin : g_stretch
+            reg [5:0] count;
+
+            always @(posedge clk) begin
+                if (hold[1])
+                    count <= 6'd0;
+                else if (count != STRETCH)
+                    count <= count + 6'd1;
+            end
+
+            assign stretching = (count != STRETCH);
+        end else begin : g_no_stretch
+            assign stretching = 1'b0;
+        end
+    endgenerate
 
     wire stage_reset;
     wire port_reset;
     wire test_mode_n;
 
-    assign stage_reset = hold[1] | extend | ((WAIT_EXTEND != 0) & !extend_seen);
+    assign stage_reset = hold[1] | stretching;
 
     // Test mode takes the reset from the port. The bypass is built from kit
     // cells because synthesis maps a plain mux here with a consensus term that

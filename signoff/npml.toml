@@ -108,20 +108,14 @@ reason = "presetn asserts asynchronously and is released through a two-flop rese
 scheme   = "synchroniser"
 from     = ["u_apb.apb_request"]
 stages   = 3
-gated_by = ["u_reset_sync.extend_seen*", "u_watch_sync.stage*"]
-reason   = "APB request into clk, four-phase handshake; its stages take the clk reset, which holds until the pclk watch of rst_n has risen and fallen"
+gated_by = ["u_reset_sync.g_stretch.count*"]
+reason   = "APB request into clk, four-phase handshake; its stages take the clk reset, which the stretch counter holds beyond the pclk watch of rst_n"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.apb_ack"]
 stages = 3
 reason = "APB acknowledge into pclk, one flop longer than the irq synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_apb.u_core_reset_watch.hold*"]
-stages = 3
-reason = "pclk watch of rst_n into clk, which holds the core in reset until the watch has risen and fallen"
 
 [[crossing]]
 scheme = "synchroniser"
