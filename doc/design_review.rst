@@ -157,8 +157,8 @@ showed.
        the reset, so it asserts on a clock edge. The APB slave ends a transfer
        two ``pclk`` edges after the acknowledge, so a ``clk`` reset before
        the acknowledge is still reported. Because the watch of ``rst_n`` now
-       reports late, the ``clk`` reset holds until the watch has risen and
-       fallen, and the slave raises a request only once the ``clk`` side is
+       reports late, the ``clk`` reset is stretched 63 cycles beyond the
+       pulse, and the slave raises a request only once the ``clk`` side is
        seen ready, so a request raised just after a short pulse is neither
        taken after the reset nor left waiting (section 7.2).
      - ``make check-reset-edge``, resets dropped at offsets across the clock

@@ -65,10 +65,10 @@ A sample group is taken at each ``clk`` edge at which ``smp_valid`` is high,
 and a decision group at each edge at which ``dec_valid`` is high. There is no
 backpressure. The decision group taken at edge t belongs to the sample group
 taken at edge t - ``DECISION_DELAY``. Edges are counted from edge 0, the first
-edge at which the synchronized ``clk`` reset is inactive. It is the fourth
-``clk`` edge after the ``pclk`` watch of ``rst_n`` falls, or the fifth when
-it falls close to an edge, and the watch falls at the fourth ``pclk`` edge after
-``rst_n`` rises (Danderyd-NPML Specification, section 7.2).
+edge at which the synchronized ``clk`` reset is inactive. It is the 68th
+``clk`` edge after ``rst_n`` rises, or the 69th when ``rst_n`` rises close to an
+edge, because the reset is stretched beyond the ``pclk`` watch of ``rst_n``
+(Danderyd-NPML Specification, section 7.2).
 
 ==============================================  ========================================================
 Case                                            Outcome
@@ -435,12 +435,12 @@ that the reset cut short (section 7).
        reset
    * - access started before the watch shows a short ``rst_n`` pulse
      - ends with ``apb_pslverr`` when the watch rises, and is never taken by
-       the ``clk`` side, which stays in reset until the watch has fallen
+       the ``clk`` side, which stays in reset 63 cycles beyond the pulse
    * - first access after ``rst_n`` is released
      - ends with ``apb_pslverr`` while the watch still shows the reset (up to
        the fourth P edge after ``rst_n`` rises), then waits with
-       ``apb_pready`` low until the ``clk`` side is seen ready, four or five P
-       edges after the watch falls, and proceeds normally
+       ``apb_pready`` low until the ``clk`` side is seen ready, about 11 P
+       edges after ``rst_n`` rises, and proceeds normally
    * - access while ``presetn`` is asserted
      - no transfer completes
    * - access in flight when ``presetn`` is asserted

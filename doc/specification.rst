@@ -350,20 +350,23 @@ The slave ends a transfer two ``pclk`` edges after it sees the acknowledge, so
 that a ``clk`` reset that came before the acknowledge still ends the transfer
 in error.
 
-Because the watch reports late, the ``clk`` reset must outlast it. The watch
-output passes a three-flop synchronizer into ``clk``, and the ``clk`` reset
-holds until that synchronized watch has risen and fallen again, however short
-the ``rst_n`` pulse. Otherwise a short pulse could end before the watch showed
-it, and a request raised in between would be taken after the reset and still
-end in error. The ``clk`` reset therefore ends at the fourth ``clk`` edge after
-the watch falls (the fifth when close), and the watch falls at the fourth
-``pclk`` edge after ``rst_n`` rises. This also needs ``pclk`` running. The request synchronizer in ``clk`` and the
+Because the watch reports late, the ``clk`` reset must outlast it. A counter
+holds the ``clk`` reset for 63 more ``clk`` cycles after the synchronizer
+releases, however short the ``rst_n`` pulse. Otherwise a short pulse could end
+before the watch showed it, and a request raised in between would be taken
+after the reset and still end in error. The watch asserts at most four
+``pclk`` edges (40 ns) after the pulse, and the slave drops such a request at
+that edge, while the ``clk`` reset lasts at least 67 ns, so about 25 ns remain
+for the request to fall in ``clk``. The scheme therefore needs a ``pclk``
+period of at most 14 ``clk`` periods. Edge 0 is the 68th ``clk`` edge after
+``rst_n`` rises, or the 69th when it rises close to an edge. The request synchronizer in ``clk`` and the
 acknowledge synchronizer in ``pclk`` both reset to 1. After either reset a side
 therefore waits until it has seen the other side's signal low, and the ``clk``
 side also needs the request to have been low since its reset ended. That
 seen-low flag passes a three-flop synchronizer into ``pclk``, and a transfer
-waits for it before the slave raises its request, so at any ratio of the two
-clocks no request is raised that the ``clk`` side would ignore. No access
+waits for it, and for the watch to have been low for one edge, before the slave
+raises its request. No request is then raised that the ``clk`` side would
+ignore, also while the stretched ``clk`` reset outlasts the watch. No access
 is lost or repeated unseen this way, and no port accepts a transfer while the
 logic behind it is in reset.
 
