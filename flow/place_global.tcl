@@ -21,11 +21,16 @@ foreach port {rst_n presetn} {
 global_placement -timing_driven -routability_driven -density $place_density
 global_connect
 
-# Every signal input but the clocks drives one buffer.
+# Every signal input but the clocks drives only buffers or inverters.
 foreach port [$block getBTerms] {
-    set loads [[$port getNet] getITerms]
-    if {[$port getIoType] eq "INPUT" && [$port getName] ni {clk pclk} && [llength $loads] > 1} {
-        error "place_global: [$port getName] drives [llength $loads] loads"
+    if {[$port getIoType] ne "INPUT" || [$port getName] in {clk pclk}} {
+        continue
+    }
+    foreach load [[$port getNet] getITerms] {
+        set master [[[$load getInst] getMaster] getName]
+        if {![regexp {^(BUF|INV)} $master]} {
+            error "place_global: [$port getName] drives $master directly"
+        }
     }
 }
 
