@@ -162,19 +162,18 @@ module npml_model #(
   wire apb_reset = test_mode ? !presetn : apb_reset_hold[1];
   wire core_down = test_mode ? !rst_n   : core_watch_hold[1];
 
-  // The clk reset holds until the watch, relayed into clk, has risen and fallen
-  logic [2:0] watch_relay;
-  logic       watch_seen;
+  // The clk reset is stretched beyond the watch, so a short pulse ends after the slave has seen it
+  localparam logic [5:0] RESET_STRETCH = 6'd63;
 
-  always @(posedge clk) begin
-    watch_relay <= {watch_relay[1:0], core_down};
-    if (watch_relay[2])
-      watch_seen <= 1'b1;
-    else if (core_reset_hold[1])
-      watch_seen <= 1'b0;
-  end
+  logic [5:0] stretch_count;
 
-  wire core_reset = test_mode ? !rst_n : core_reset_hold[1] || watch_relay[2] || !watch_seen;
+  always @(posedge clk)
+    if (core_reset_hold[1])
+      stretch_count <= 6'd0;
+    else if (stretch_count != RESET_STRETCH)
+      stretch_count <= stretch_count + 6'd1;
+
+  wire core_reset = test_mode ? !rst_n : core_reset_hold[1] || stretch_count != RESET_STRETCH;
 
   // ==========================================================================
   // Crossing registers
@@ -928,11 +927,16 @@ module npml_model #(
   logic [2:0] acknowledge_sync;
   logic [1:0] acknowledge_delay;
   logic [2:0] ready_sync;
+  logic       watch_delay;
   logic [1:0] irq_sync;
+
+  always @(posedge pclk)
+    watch_delay <= core_down;
 
   // The acknowledge synchronizer resets to ones, so after an APB reset no request is raised
   // before the acknowledge has been seen low. The ready synchronizer resets to zero, and a
-  // transfer waits until the clk side has seen the request low since its own reset.
+  // transfer waits until the clk side has seen the request low since its own reset and the
+  // watch has been low for one edge.
   always @(posedge pclk) begin
     if (apb_reset) begin
       request          <= 1'b0;
@@ -977,7 +981,7 @@ module npml_model #(
           apb_pready  <= 1'b1;
           apb_pslverr <= 1'b1;
           apb_prdata  <= 32'h0;
-        end else if (!acknowledge_sync[2] && ready_sync[2]) begin
+        end else if (!acknowledge_sync[2] && ready_sync[2] && !watch_delay) begin
           request       <= 1'b1;
           request_addr  <= apb_paddr;
           request_write <= apb_pwrite;

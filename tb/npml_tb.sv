@@ -2114,8 +2114,8 @@ module npml_tb;
   // A one-cycle rst_n pulse falls in the pclk cycle before edge n, and the access starts at
   // edge n + skip. The watch shows the reset at edges n + 2 and n + 3, and at n + 4 when the
   // pulse spans edge n. An access that meets it must end in error and take no effect, because
-  // the clk side stays in reset until the watch has fallen. A later access waits for the clk
-  // side to be ready and must end without error and take effect. +pulse_ns sets the width.
+  // the clk reset outlasts the watch. A later access waits for the clk side to be ready and
+  // must end without error and take effect. +pulse_ns sets the width.
   task automatic run_short_core_reset();
     real  delays [3] = '{0.4, 2.1, 4.3};
     bit   watched;
