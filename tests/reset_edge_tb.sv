@@ -221,6 +221,9 @@ module reset_edge_tb;
       fail("u_reset_sync.reset did not assert for a rst_n pulse");
     if (rises[2] == asserted[1])
       fail("u_apb.u_core_reset_watch.reset did not assert for a rst_n pulse");
+
+    // The clk reset is stretched past the watch, and a drop inside it would not assert it again
+    wait (core_reset === 1'b0);
   endtask
 
   task automatic drop_apb(input int fall_ps, input int rise_ps, input int width_ns);
