@@ -357,8 +357,12 @@ before the watch showed it, and a request raised in between would be taken
 after the reset and still end in error. The watch asserts at most four
 ``pclk`` edges (40 ns) after the pulse, and the slave drops such a request at
 that edge, while the ``clk`` reset lasts at least 67 ns, so about 25 ns remain
-for the request to fall in ``clk``. The scheme therefore needs a ``pclk``
-period of at most 14 ``clk`` periods. Edge 0 is the 68th ``clk`` edge after
+for the request to fall in ``clk``. The ready flag, in turn, falls three
+``clk`` cycles after the pulse and must be seen in ``pclk`` before the watch
+has been low for one edge. The scheme therefore needs a ``pclk`` period of 3
+to 14 ``clk`` periods, and the specified clocks give 10. With ``clk`` slower
+than that (25 ns against 10 ns was tried), a ``rst_n`` pulse of a few
+nanoseconds can leave a transfer waiting for good. Edge 0 is the 68th ``clk`` edge after
 ``rst_n`` rises, or the 69th when it rises close to an edge. The request synchronizer in ``clk`` and the
 acknowledge synchronizer in ``pclk`` both reset to 1. After either reset a side
 therefore waits until it has seen the other side's signal low, and the ``clk``
