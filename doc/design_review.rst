@@ -162,7 +162,8 @@ showed.
        seen ready, so a request raised just after a short pulse is neither
        taken after the reset nor left waiting (section 7.2).
      - ``make check-reset-edge``, resets dropped at offsets across the clock
-       periods, ``+test=handshake`` and ``+test=short_core_reset``
+       periods, ``+test=handshake`` (``core_reset_before_completion``) and
+       ``+test=short_core_reset``
    * - R14
      - After a one-cycle ``rst_n`` pulse just after the request of a CTRL
        write rises, a request synchronizer that resets to 0 looks like the
@@ -171,7 +172,8 @@ showed.
      - serious
      - None needed: the request synchronizer in ``clk`` already resets to 1,
        so only a real low from ``pclk`` allows the next request (section 7.2).
-     - ``+test=handshake``, the CTRL write with a one-cycle ``rst_n`` pulse
+     - ``+test=handshake`` (``core_reset_before_the_request_is_taken``), a
+       CTRL write met by a one-cycle ``rst_n`` pulse
    * - R15
      - The MAE step is 0 while ``|d|`` is below 2^(mu_mae - 1). At
        ``mu_mae`` = 18 and ``|w|`` = 0.25 on every sample, an MAE of 0 or
@@ -180,5 +182,6 @@ showed.
      - serious
      - ``mu_mae`` limited to 12, where the dead band is half an LSB of ``w``
        (sections 2.4 and 11.4).
-     - ``+test=review``, MAE convergence at ``mu_mae`` = 5 and 12 from 0 and
-       0.70, ``+test=registers``, writes of 13 and 18 refused
+     - ``+test=review`` (``mae_exponent_range``,
+       ``mae_dead_band_at_mu_mae_5_and_12``), MAE within 2^-7 of 0.25 at
+       ``mu_mae`` = 5 and 12 from 0 and 0.70, writes of 13 and 18 refused
