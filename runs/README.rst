@@ -29,11 +29,18 @@ with macros.
    S1      6f04947   sign-off      +26.8     0       +10.0     --         0     10,454     51,529
    S2      a55e192   sign-off      +37.4     0       +9.8      --         0     10,414     52,211
    S3      da915ec   sign-off PASS +37.4     0       +9.8      --         0     10,414     52,211
+   L4      64f475c   routed (4)    +28.8     0       +10.3     0          0     10,481     --
+   L6      f69226b   routed (4)    +32.1     0       +9.9      0          0     10,417     51,893
+   L7      025efd0   routed (4)    +42.3     0       +9.3      0          0     10,475     52,400
+   S4      bdae426   sign-off PASS +42.3     0       +9.3      --         0     10,475     52,400
    ======= ========= ============= ========= ======= ========= ========== ===== ========== ========
 
 (1) Before hold repair, ideal clocks. (2) Three global-route cell edges over
 their reduced capacity, each with free tracks. (3) Timing, layout and clock
-checks of the sign-off command only.
+checks of the sign-off command only. (4) All sign-off checks but the function
+checks, power and IR; figures of the sign-off command. L4 is its second
+layout, after the reset buffer fix (the first failed ``electrical``); L5, on
+5b040ce, failed ``crossings`` and was not timed to the end.
 
 2 Records
 =========
@@ -47,6 +54,8 @@ checks of the sign-off command only.
 * ``s1_first_signoff.rst``: the first whole sign-off run (S1).
 * ``s2_signoff.rst``: the whole sign-off runs after the first fixes (S2, S3).
 * ``own_checks.rst``: the project's own checks and their failing inputs.
+* ``s4_reset_review.rst``: the reset and MAE changes of the second design
+  review, their layout runs and the whole sign-off run S4 (L4 to L7, S4).
 
 3 RTL freeze
 ============
@@ -54,6 +63,9 @@ checks of the sign-off command only.
 RTL freeze is declared at commit a55e192, after the whole sign-off run S1 and
 the fix of the reset bypass that it called for. From then on a change of the
 RTL needs a reason from a report, a review finding or a failing test. The
+second design review (R13 to R15) and the bench run that followed it changed
+the reset synchronizers, the APB slave and the STEP check (64f475c to
+025efd0), as ``s4_reset_review.rst`` records. The
 outline was derived from the frozen netlist with scan at 54% and aspect 1.4,
 and is fixed in ``flow/settings.tcl``: die 162.108 x 115.830 um, 18,777 um²
 (the Danderyd-NPML Specification, section 8).
