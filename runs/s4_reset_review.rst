@@ -152,5 +152,26 @@ the step before read, no write happens during a LOAD, and the rows are taken
 only from that word. Earlier survivors, a lane sum bit and the LMS hold during
 a command, are now caught by directed cases of the review and busy runs.
 
-Not run in S4: the own checks, which ran separately on the same layout (all
-pass, ``own_checks.rst``), and ``make signoff`` from a clean checkout.
+S4 did not run the own checks, which ran separately on the same layout (all
+pass, ``own_checks.rst``).
+
+5 Release run
+=============
+
+R1 is ``make signoff`` in a fresh clone of dec7658 with an empty build
+folder: synthesis to GDS, ``make handoff``, the whole sign-off run and the
+own checks, in 37 minutes. The layout came out the same as L7 (flow slack
++28.9 ps setup and +9.9 ps hold), and the sign-off figures equal those of
+S4::
+
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS npml: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS: fourstate, 4 runs
+   PASS: reset edge
+   PASS: scan, build/npml/final/npml.v
+   PASS: utilization
+   PASS: vt mix
+
+The same two mutants survived. The hand-off IR report of that run gives
+0.68% on VDD from a vectorless activity, below the 1.27% that the sign-off
+workload gives.

@@ -54,6 +54,10 @@ Closed, from run S4 unless stated:
   request synchronizer's reset value, the MAE dead band).
 - RTL in `rtl/`, reference model in `model/`, self-checking testbench in `tb/`
   (eleven runs in Verilator, about 9 s together).
+- The block is signed off: `make signoff` from a clean checkout of dec7658
+  (run R1, 37 minutes) rebuilt the layout and the hand-off views, gave
+  SIGNOFF PASS with 29 checks, `record` within 2% of `runs/signoff.csv` on
+  all 20 figures, and passed every own check. Its figures equal those of S4.
 - Whole sign-off run S4 on bdae426 gave SIGNOFF PASS: 28 checks passed,
   and `record` wrote `runs/signoff.csv` (see `runs/s4_reset_review.rst`).
   Coverage is 100% of lines and branches; 30 of the 30 drawn mutants and 18
@@ -70,9 +74,6 @@ Closed, from run S4 unless stated:
 
 Open:
 
-- S4 is a sign-off run on a layout built in a working copy, not yet a
-  `make signoff` run from a clean checkout; that run is the step that signs
-  the block off.
 - Two control mutants survive in S4: `lane[2].u_lane.s4_valid` stuck at 1
   in its reset (`rtl/npml_lane.v:88`) and `!step[0]` stuck at 0 in the context
   load (`rtl/npml_context.v:126`). Reasoning, not a proof, finds both
