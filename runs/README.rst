@@ -33,7 +33,7 @@ with macros.
    L6      f69226b   routed (4)    +32.1     0       +9.9      0          0     10,417     51,893
    L7      025efd0   routed (4)    +42.3     0       +9.3      0          0     10,475     52,400
    S4      bdae426   sign-off PASS +42.3     0       +9.3      --         0     10,475     52,400
-   R1      dec7658   make signoff  +42.3     0       +9.3      --         0     10,475     52,400
+   S5      dec7658   make signoff  +42.3     0       +9.3      --         0     10,475     52,400
    ======= ========= ============= ========= ======= ========= ========== ===== ========== ========
 
 (1) Before hold repair, ideal clocks. (2) Three global-route cell edges over
@@ -57,7 +57,7 @@ layout, after the reset buffer fix (the first failed ``electrical``); L5, on
 * ``own_checks.rst``: the project's own checks and their failing inputs.
 * ``s4_reset_review.rst``: the reset and MAE changes of the second design
   review, their layout runs, the whole sign-off run S4 and the release run
-  R1 of ``make signoff`` from a clean checkout (L4 to L7, S4, R1).
+  S5 of ``make signoff`` from a clean checkout (L4 to L7, S4, S5).
 
 3 RTL freeze
 ============

@@ -144,7 +144,7 @@ Two control mutants survived::
 
 Both were run against the bench on a copy of the RTL, and all runs passed.
 Reasoning, not a proof, finds them equivalent. The valid flag only decides
-when lane 2 loads its S5 registers; its S6 registers load every edge, so they
+when lane 2 loads its stage S5 registers; its stage S6 registers load every edge, so they
 equal S5 one edge later, and every reader samples them at E7 of a group,
 inside the window where both forms hold the same values. The load step bit
 chooses whether an odd step reads the SRAM again; it then reads the word that
@@ -155,10 +155,10 @@ a command, are now caught by directed cases of the review and busy runs.
 S4 did not run the own checks, which ran separately on the same layout (all
 pass, ``own_checks.rst``).
 
-5 Release run
-=============
+5 Release run S5
+================
 
-R1 is ``make signoff`` in a fresh clone of dec7658 with an empty build
+S5 is ``make signoff`` in a fresh clone of dec7658 with an empty build
 folder: synthesis to GDS, ``make handoff``, the whole sign-off run and the
 own checks, in 37 minutes. The layout came out the same as L7 (flow slack
 +28.9 ps setup and +9.9 ps hold), and the sign-off figures equal those of

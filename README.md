@@ -55,7 +55,7 @@ Closed, from run S4 unless stated:
 - RTL in `rtl/`, reference model in `model/`, self-checking testbench in `tb/`
   (eleven runs in Verilator, about 9 s together).
 - The block is signed off: `make signoff` from a clean checkout of dec7658
-  (run R1, 37 minutes) rebuilt the layout and the hand-off views, gave
+  (run S5, 37 minutes) rebuilt the layout and the hand-off views, gave
   SIGNOFF PASS with 29 checks, `record` within 2% of `runs/signoff.csv` on
   all 20 figures, and passed every own check. Its figures equal those of S4.
 - Whole sign-off run S4 on bdae426 gave SIGNOFF PASS: 28 checks passed,
