@@ -62,6 +62,8 @@ Closed, from run S4 unless stated:
   and `record` wrote `runs/signoff.csv` (see `runs/s4_reset_review.rst`).
   Coverage is 100% of lines and branches; 30 of the 30 drawn mutants and 18
   of the 20 control mutants are caught.
+- CI (`.ci/run`) passed on a clean clone of 7408d1b with an empty HOME and
+  the shared lock beside it: 5 passed, 0 failed, in 19 minutes.
 - The project's own checks pass on the layout of S4: four-state reset run,
   reset edge run, scan shift through all 16 chains of the final netlist,
   utilization by region, Vt mix (`runs/own_checks.rst`).
