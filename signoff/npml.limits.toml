@@ -106,3 +106,14 @@ min    = 4.0
 [[goal]]
 figure = "bench_max_update_latency_cycles"
 max    = 12
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Fixed at RTL freeze: 162.108 x 115.830 um, aspect 1.4 at 54% starting
+# utilization of the frozen netlist with scan.
+[[goal]]
+figure = "die_area_um2"
+min    = 18776
+max    = 18778
