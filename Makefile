@@ -23,14 +23,15 @@ ci:
 
 # The hand-off views, the whole sign-off of the level, then the project's own
 # checks on the final netlist and layout. Every step runs, and any failure
-# fails the target.
+# fails the target. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_CORES ?= 12
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: layout
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	signoff run signoff/npml.toml -j $(SIGNOFF_CORES) --out build/signoff/npml || status=1; \
+	signoff run signoff/npml.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/npml || status=1; \
 	$(MAKE) --no-print-directory checks SCAN_NETLIST=$(BUILD)/final/npml.v \
 	    CHECK_DEF=$(BUILD)/final/npml.def || status=1; \
 	exit $$status
