@@ -2,7 +2,7 @@
 # final.tcl : final database, DEF, netlist and timing of npml
 # ----------------------------------------------------------------------------
 
-set stage_input 9_route.odb
+set stage_input 10_eco.odb
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/clocks.tcl
 

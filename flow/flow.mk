@@ -119,10 +119,15 @@ $(BUILD)/route.sum: $(BUILD)/8_grt.odb FORCE
 $(BUILD)/9_route.odb: $(BUILD)/route.sum
 	$(call run_stage,route)
 
+$(BUILD)/eco.sum: $(BUILD)/9_route.odb FORCE
+	$(call stamp,$(BUILD)/9_route.odb flow/eco.tcl $(TREE_COMMON))
+$(BUILD)/10_eco.odb: $(BUILD)/eco.sum
+	$(call run_stage,eco)
+
 FINAL         = $(BUILD)/final
 
-$(BUILD)/final.sum: $(BUILD)/9_route.odb FORCE
-	$(call stamp,$(BUILD)/9_route.odb flow/final.tcl $(TREE_COMMON))
+$(BUILD)/final.sum: $(BUILD)/10_eco.odb FORCE
+	$(call stamp,$(BUILD)/10_eco.odb flow/final.tcl $(TREE_COMMON))
 $(FINAL)/npml.odb $(FINAL)/npml.def $(FINAL)/npml.v &: $(BUILD)/final.sum
 	$(call run_stage,final)
 
@@ -222,7 +227,7 @@ $(BUILD)/routed.png: $(FINAL)/npml.def flow/image.tcl
 	openroad -no_splash -exit flow/image.tcl > $(BUILD)/routed_image.log 2>&1 || { tail -20 $(BUILD)/routed_image.log; exit 1; }
 
 .PHONY: synth floorplan grid scan place_global stitch place netlist image check-floorplan
-.PHONY: cts grt route final gds images layout
+.PHONY: cts grt route eco final gds images layout
 
 synth:        $(BUILD)/synth/npml.v
 floorplan:    $(BUILD)/1_floorplan.odb
@@ -236,6 +241,7 @@ image:        $(BUILD)/placed.png
 cts:          $(BUILD)/7_cts.odb
 grt:          $(BUILD)/8_grt.odb
 route:        $(BUILD)/9_route.odb
+eco:          $(BUILD)/10_eco.odb
 final:        $(FINAL)/npml.odb $(FINAL)/npml.def $(FINAL)/npml.v
 gds:          $(FINAL)/npml.gds
 images:       $(BUILD)/placed.png $(BUILD)/routed.png
