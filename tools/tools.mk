@@ -8,6 +8,9 @@ SIMULATE     = poppy sim
 REFERENCE    = gatesyn ref
 PROVE        = eqcheck --config
 
+# Options of the post-route timing repair, read by flow/eco.tcl
+REPAIR_OPTIONS = tools/repair.tcl
+
 # Simulation of a bench: $(call simulate,TOP,FILES)
 simulate        = $(SIMULATE) --top $(1) $(2)
 
