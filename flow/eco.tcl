@@ -126,14 +126,15 @@ if {[llength $repairs] == 0} {
 
     global_route -start_incremental
 
-    # Standing cells keep their places, since a move reroutes all of their
-    # nets. Only ends under the hold margin are padded: by default the repair
-    # also pads ends that meet it, which no limit asks for.
+    # Standing cells must keep their places, since a move reroutes all of
+    # their nets, and only the ends that miss get hold buffers. The options
+    # that say so to the layout tool come with its make include.
+    source $::env(REPAIR_OPTIONS)
     if {"setup" in $repairs} {
-        repair_timing -setup -setup_margin $grt_setup_margin -skip_cell_moves
+        repair_timing -setup -setup_margin $grt_setup_margin {*}$repair_setup_options
     }
     if {"hold" in $repairs} {
-        repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+        repair_timing -hold -hold_margin $hold_margin {*}$repair_hold_options
     }
 
     # ------------------------------------------------------------------------

@@ -120,9 +120,9 @@ $(BUILD)/9_route.odb: $(BUILD)/route.sum
 	$(call run_stage,route)
 
 $(BUILD)/eco.sum: $(BUILD)/9_route.odb FORCE
-	$(call stamp,$(BUILD)/9_route.odb flow/eco.tcl $(TREE_COMMON))
+	$(call stamp,$(BUILD)/9_route.odb flow/eco.tcl $(REPAIR_OPTIONS) $(TREE_COMMON))
 $(BUILD)/10_eco.odb: $(BUILD)/eco.sum
-	$(call run_stage,eco)
+	REPAIR_OPTIONS=$(abspath $(REPAIR_OPTIONS)) $(call run_stage,eco)
 
 FINAL         = $(BUILD)/final
 
