@@ -58,6 +58,9 @@ layout, after the reset buffer fix (the first failed ``electrical``); L5, on
 * ``s4_reset_review.rst``: the reset and MAE changes of the second design
   review, their layout runs, the whole sign-off run S4 and the release run
   S5 of ``make signoff`` from a clean checkout (L4 to L7, S4, S5).
+* ``c2_eco_stage.rst``: the post-route repair stage on the S6 layout, where
+  it found nothing to repair, and its test on a layout made to miss (C2,
+  C2-T).
 
 3 RTL freeze
 ============
