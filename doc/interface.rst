@@ -308,9 +308,11 @@ Op       Command     Action
 
 ALIGN_COUNT counts alignment errors in bits [15:0] and stops at 0xFFFF. It
 counts at the same edge as ``ALIGN_ERR`` is set. ADAPT_COUNT counts adapted
-samples in bits [31:0] and wraps. It adds 4 at E10 of each group whose LMS
-update wrote rows or the target at E8. A write of any value clears either
-counter at A.
+samples in bits [31:0]. It adds 4 at E10 of each group whose LMS update wrote
+rows or the target at E8, so bits [1:0] always read 0. It wraps modulo 2^32,
+and the value after 0xFFFFFFFC is 0x00000000. No status bit records the wrap.
+A read leaves either counter unchanged, and a write of any value clears it
+at A.
 
 5.9  Coefficient rows (0x100 to 0x2FC)
 --------------------------------------
@@ -358,7 +360,16 @@ REFRESH    step n shows rows 4n to 4n+3 after A + n + 2                  A + G (
 
 A LOAD takes the stored words as they are. A context that has not been saved
 since power-up, or whose SAVE a ``clk`` reset interrupted, holds undefined
-data, and loading it leaves the rows and the target undefined.
+data, and loading it leaves the rows and the target undefined. The block keeps
+no record of which contexts were saved, so such a LOAD is accepted and runs
+like any other. It takes the same steps, sends every row on slot 0, sets
+``CMD_DONE`` at its end edge and ends without error. Each field then holds
+the 20 bits that the store held, and keeps them until it is written, so two
+LOADs of the same context give the same rows and target. An MAE field loaded
+with bit 19 set reads as 0x80000 or more and shows as negative on the update
+bus. The first LMS write of such a row with ``MAE_EN`` set saturates its MAE
+to 0 and sets ``SAT``, unless the update brings it back into range. Firmware
+must therefore save a context before it loads it.
 
 
 8  Requests That Meet

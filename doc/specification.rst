@@ -292,7 +292,8 @@ it, so a command cannot meet an LMS write.
 ``CMD_DONE`` is set when it ends. The SRAMs are not reset, and the saved
 contexts survive a ``clk`` reset. A context whose SAVE a ``clk`` reset
 interrupts is undefined afterwards, as is a context not saved since power-up.
-A LOAD takes the stored words as they are.
+A LOAD takes the stored words as they are, also from an undefined context
+(Danderyd-NPML Interface, section 7).
 
 
 7  Clocks, Resets and Modes
