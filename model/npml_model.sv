@@ -190,6 +190,7 @@ module npml_model #(
   logic        core_ready;
   logic [31:0] response_data;
   logic        response_error;
+  logic        response_undefined;
   logic        irq_level;
 
   // ==========================================================================
@@ -223,6 +224,10 @@ module npml_model #(
   // context store, kept through resets
   logic [255:0] context_mem [256];
   bit           context_defined [32];
+
+  // The rows and target of a LOAD from a context without saved data are whatever the SRAMs
+  // hold, which this model cannot know. The flag tells the bench not to compare them.
+  bit           coefficients_undefined;
 
   // history buffer
   logic [31:0] history_data  [256];
@@ -289,7 +294,7 @@ module npml_model #(
       return 32'(row_tap[row][field]);
     if (field == 3)
       return 32'(row_bias[row]);
-    return 32'(row_mae[row]);
+    return {12'h0, 20'(row_mae[row])};
   endfunction
 
   function automatic logic is_row_address(logic [11:0] addr);
@@ -400,6 +405,7 @@ module npml_model #(
     int          pair_slot;
     int          age;
     logic        status_clear_write;
+    logic        access_undefined;
     logic        next_east_pending_valid;
     int          next_east_pending_row;
     logic        next_refresh_pending;
@@ -468,6 +474,8 @@ module npml_model #(
       acknowledge    <= 1'b0;
       response_data  <= 32'h0;
       response_error <= 1'b0;
+      response_undefined <= 1'b0;
+      coefficients_undefined = 1'b0;
       irq_level      <= 1'b0;
       east_valid     = 4'h0;
       east_cond      = 16'h0;
@@ -486,6 +494,7 @@ module npml_model #(
       access_wdata = request_wdata;
       access_rdata = 32'h0;
       access_error = 1'b0;
+      access_undefined = 1'b0;
       status_clear_write = 1'b0;
       if (!request_sync[2])
         request_seen_low = 1'b1;
@@ -499,6 +508,9 @@ module npml_model #(
         end else begin
           access_error = !register_mapped(access_addr) || (busy && is_row_address(access_addr));
           access_rdata = access_error ? 32'h0 : register_read(access_addr);
+          access_undefined = !access_error && coefficients_undefined &&
+                             (is_row_address(access_addr) || access_addr inside {ADDR_TARGET1, ADDR_TARGET2,
+                                                                                   ADDR_TARGET3});
         end
         status_clear_write = access_write && !access_error && access_addr == ADDR_STATUS;
       end
@@ -801,6 +813,7 @@ module npml_model #(
             if (command_step == CONDITIONS + 1) begin
               busy       = 1'b0;
               done_event = 1'b1;
+              coefficients_undefined = !context_defined[command_context];
             end
           end
           OP_SAVE: begin
@@ -821,7 +834,7 @@ module npml_model #(
             if (command_step == 2 * WORDS) begin
               busy       = 1'b0;
               done_event = 1'b1;
-              context_defined[command_context] = 1'b1;
+              context_defined[command_context] = !coefficients_undefined;
             end
           end
           default: begin
@@ -839,6 +852,8 @@ module npml_model #(
         command_step = 0;
         if (command_op == OP_SAVE)
           context_defined[command_context] = 1'b0;
+        if (command_op == OP_LOAD && !context_defined[command_context])
+          coefficients_undefined = 1'b1;
       end
 
       // ------------------------------------------------------------------
@@ -857,6 +872,7 @@ module npml_model #(
       if (access_now) begin
         response_data  <= access_rdata;
         response_error <= access_error;
+        response_undefined <= access_undefined;
         if (status_clear_write)
           ack_pending = 1;
         else
@@ -929,6 +945,7 @@ module npml_model #(
   logic [2:0] ready_sync;
   logic       watch_delay;
   logic [1:0] irq_sync;
+  logic       prdata_undefined;
 
   always @(posedge pclk)
     watch_delay <= core_down;
@@ -946,6 +963,7 @@ module npml_model #(
       apb_pready       <= 1'b0;
       apb_pslverr      <= 1'b0;
       apb_prdata       <= 32'h0;
+      prdata_undefined <= 1'b0;
       acknowledge_sync  <= 3'b111;
       acknowledge_delay <= 2'b00;
       ready_sync        <= 3'b000;
@@ -958,6 +976,7 @@ module npml_model #(
       if (apb_pready) begin
         apb_pready  <= 1'b0;
         apb_pslverr <= 1'b0;
+        prdata_undefined <= 1'b0;
       end else if (request) begin
         // The watch of rst_n reports two edges late, so completion waits as long
         // after the acknowledge and a core reset that came first still wins.
@@ -971,6 +990,7 @@ module npml_model #(
           apb_pready  <= 1'b1;
           apb_pslverr <= response_error;
           apb_prdata  <= response_data;
+          prdata_undefined <= response_undefined;
         end
       end else if (apb_psel) begin
         if (apb_paddr[11:2] == ADDR_ID[11:2]) begin
