@@ -4,9 +4,10 @@
 
 `timescale 1ns/1ps
 
-module npml_tb;
+module npml_tb #(
+  parameter int CONDITIONS = 16
+);
 
-  localparam int CONDITIONS        = 16;
   localparam int READ_TARGET_STAGE = 1;
   localparam int READ_ROW_STAGE    = 2;
   localparam int WRITE_STAGE       = 8;
@@ -30,6 +31,28 @@ module npml_tb;
 
   localparam logic [31:0] STEP_RESET  = 32'h100A_0E0C;
   localparam logic [31:0] CTRL_ALL    = 32'h1F;
+
+  // condition map after reset
+  function automatic logic [3:0] map_reset_entry(int index);
+    return (CONDITIONS == 16) ? 4'(index) : 4'(index >> 1);
+  endfunction
+
+  function automatic logic [31:0] map_reset_word(int word);
+    logic [31:0] value;
+    for (int i = 0; i < 8; i++)
+      value[4*i +: 4] = map_reset_entry(8 * word + i);
+    return value;
+  endfunction
+
+  localparam logic [31:0] MAP0_RESET  = map_reset_word(0);
+  localparam logic [31:0] MAP1_RESET  = map_reset_word(1);
+
+  // Below 16 conditions an entry of 8 or more may be refused, so random map words keep
+  // every entry at 7 or less.
+  localparam logic [31:0] MAP_ENTRIES = (CONDITIONS == 16) ? 32'hFFFF_FFFF : 32'h7777_7777;
+
+  // row that the all-ones bit pattern selects through the reset map
+  localparam int ONES_ROW             = (CONDITIONS == 16) ? 15 : 7;
 
   // sample and decision generators
   localparam int SMP_OFF     = 0;
@@ -229,21 +252,29 @@ module npml_tb;
     end
   endtask
 
-  always @(negedge clk)
+  // Coefficients loaded from a context without saved data are not compared, nor in the two
+  // cycles after a load has replaced them.
+  logic [2:0] undefined_seen;
+
+  always @(negedge clk) begin
+    undefined_seen = {undefined_seen[1:0], model.coefficients_undefined};
     if (check_core) begin
       if (upd_valid !== mdl_upd_valid)
         report_mismatch("upd_valid", 128'(mdl_upd_valid), 128'(upd_valid));
       if (upd_cond !== mdl_upd_cond)
         report_mismatch("upd_cond", 128'(mdl_upd_cond), 128'(upd_cond));
-      if (upd_tap !== mdl_upd_tap)
-        report_mismatch("upd_tap", 128'(mdl_upd_tap), 128'(upd_tap));
-      if (upd_bias !== mdl_upd_bias)
-        report_mismatch("upd_bias", 128'(mdl_upd_bias), 128'(upd_bias));
-      if (upd_mae !== mdl_upd_mae)
-        report_mismatch("upd_mae", 128'(mdl_upd_mae), 128'(upd_mae));
-      if (upd_target !== mdl_upd_target)
-        report_mismatch("upd_target", 128'(mdl_upd_target), 128'(upd_target));
+      if (undefined_seen == 3'b000) begin
+        if (upd_tap !== mdl_upd_tap)
+          report_mismatch("upd_tap", 128'(mdl_upd_tap), 128'(upd_tap));
+        if (upd_bias !== mdl_upd_bias)
+          report_mismatch("upd_bias", 128'(mdl_upd_bias), 128'(upd_bias));
+        if (upd_mae !== mdl_upd_mae)
+          report_mismatch("upd_mae", 128'(mdl_upd_mae), 128'(upd_mae));
+        if (upd_target !== mdl_upd_target)
+          report_mismatch("upd_target", 128'(mdl_upd_target), 128'(upd_target));
+      end
     end
+  end
 
   always @(negedge pclk)
     if (check_apb) begin
@@ -253,7 +284,7 @@ module npml_tb;
         report_mismatch("apb_pslverr", 128'(mdl_apb_pslverr), 128'(apb_pslverr));
       if (irq !== mdl_irq)
         report_mismatch("irq", 128'(mdl_irq), 128'(irq));
-      if (mdl_apb_pready && apb_prdata !== mdl_apb_prdata)
+      if (mdl_apb_pready && !model.prdata_undefined && apb_prdata !== mdl_apb_prdata)
         report_mismatch("apb_prdata", 128'(mdl_apb_prdata), 128'(apb_prdata));
     end
 
@@ -993,7 +1024,7 @@ module npml_tb;
       read_expect(CTRL, 32'h1E, 1'b0);
       write_expect(MAP0, 32'h0123_4567, 1'b0);
       command(1, 6);
-      write_expect(MAP0, 32'h7654_3210, 1'b0);
+      write_expect(MAP0, MAP0_RESET, 1'b0);
     end
 
     start_case("R3_core_reset_pulses_at_each_handshake_phase");
@@ -1141,8 +1172,8 @@ module npml_tb;
     read_expect(CTRL, 32'h1E, 1'b0);
     read_expect(DELAY, 32'd16, 1'b0);
     read_expect(STEP, STEP_RESET, 1'b0);
-    read_expect(MAP0, 32'h7654_3210, 1'b0);
-    read_expect(MAP1, 32'hFEDC_BA98, 1'b0);
+    read_expect(MAP0, MAP0_RESET, 1'b0);
+    read_expect(MAP1, MAP1_RESET, 1'b0);
     for (int i = 0; i < 3; i++)
       read_expect(TARGET1 + 12'(4 * i), 32'h0, 1'b0);
     read_expect(STATUS, 32'h0, 1'b0);
@@ -1168,10 +1199,10 @@ module npml_tb;
       value = {8'(pick(0, 18)), 8'(pick(5, 12)), 8'(pick(0, 18)), 8'(pick(0, 21))};
       write_expect(STEP, value, 1'b0);
       read_expect(STEP, value, 1'b0);
-      value = next_random(rng_main);
+      value = next_random(rng_main) & MAP_ENTRIES;
       write_expect(MAP0, value, 1'b0);
       read_expect(MAP0, value, 1'b0);
-      value = next_random(rng_main);
+      value = next_random(rng_main) & MAP_ENTRIES;
       write_expect(MAP1, value, 1'b0);
       read_expect(MAP1, value, 1'b0);
       for (int i = 0; i < 3; i++) begin
@@ -1183,8 +1214,8 @@ module npml_tb;
     write_expect(CTRL, 32'h1E, 1'b0);
     write_expect(DELAY, 32'd16, 1'b0);
     write_expect(STEP, STEP_RESET, 1'b0);
-    write_expect(MAP0, 32'h7654_3210, 1'b0);
-    write_expect(MAP1, 32'hFEDC_BA98, 1'b0);
+    write_expect(MAP0, MAP0_RESET, 1'b0);
+    write_expect(MAP1, MAP1_RESET, 1'b0);
 
     start_case("row_fields");
     for (int row = 0; row < CONDITIONS; row++) begin
@@ -1234,8 +1265,8 @@ module npml_tb;
     write_expect(CTRL, CTRL_ALL, 1'b0);
     write_expect(MAP0, 32'h0, 1'b1);
     write_expect(MAP1, 32'h0, 1'b1);
-    read_expect(MAP0, 32'h7654_3210, 1'b0);
-    read_expect(MAP1, 32'hFEDC_BA98, 1'b0);
+    read_expect(MAP0, MAP0_RESET, 1'b0);
+    read_expect(MAP1, MAP1_RESET, 1'b0);
 
     start_case("writes_refused_with_adaptation_enabled");
     write_expect(DELAY, 32'd20, 1'b1);
@@ -1251,12 +1282,35 @@ module npml_tb;
     read_expect(STATUS, 32'h0, 1'b0);
 
     start_case("R10_map_entries_below_conditions");
-    $display("  CONDITIONS = %0d: every 4-bit map entry is below it, so no entry can be refused", CONDITIONS);
-    write_expect(MAP0, 32'hFFFF_FFFF, 1'b0);
-    write_expect(MAP1, 32'hFFFF_FFFF, 1'b0);
-    read_expect(MAP1, 32'hFFFF_FFFF, 1'b0);
-    write_expect(MAP0, 32'h7654_3210, 1'b0);
-    write_expect(MAP1, 32'hFEDC_BA98, 1'b0);
+    if (CONDITIONS == 16) begin
+      $display("  CONDITIONS = 16: every 4-bit map entry is below it, so no entry can be refused");
+      write_expect(MAP0, 32'hFFFF_FFFF, 1'b0);
+      write_expect(MAP1, 32'hFFFF_FFFF, 1'b0);
+      read_expect(MAP1, 32'hFFFF_FFFF, 1'b0);
+    end else begin
+      $display("  CONDITIONS = %0d: an entry of %0d or 15 in any position is refused", CONDITIONS,
+               CONDITIONS);
+      for (int word = 0; word < 2; word++)
+        for (int entry = 0; entry < 8; entry++) begin
+          logic [11:0] addr;
+          logic [31:0] base;
+          logic [31:0] value;
+          addr  = (word == 0) ? MAP0 : MAP1;
+          base  = (word == 0) ? MAP0_RESET : MAP1_RESET;
+          value = base;
+          value[4*entry +: 4] = 4'(CONDITIONS);
+          write_expect(addr, value, 1'b1);
+          value[4*entry +: 4] = 4'hF;
+          write_expect(addr, value, 1'b1);
+          read_expect(addr, base, 1'b0);
+          value[4*entry +: 4] = 4'(CONDITIONS - 1);
+          write_expect(addr, value, 1'b0);
+          read_expect(addr, value, 1'b0);
+          write_expect(addr, base, 1'b0);
+        end
+    end
+    write_expect(MAP0, MAP0_RESET, 1'b0);
+    write_expect(MAP1, MAP1_RESET, 1'b0);
 
     start_case("row_mae_bit_19_refused");
     write_expect(row_address(5, 4), 32'h0008_0000, 1'b1);
@@ -1298,6 +1352,7 @@ module npml_tb;
     dec_mode = DEC_ALIGNED;
     dec_credit = 25;
     wait_cycles(60);
+    read_expect(ADAPT_COUNT, 32'd100, 1'b0);
     read_expect(ADAPT_COUNT, 32'd100, 1'b0);
     write_expect(ADAPT_COUNT, 32'h0, 1'b0);
     read_expect(ADAPT_COUNT, 32'd0, 1'b0);
@@ -1403,6 +1458,46 @@ module npml_tb;
       if (upd_valid[s])
         bus_rows++;
 
+  // slot 0 of each row as a load sent it, and the target after the load
+  logic [49:0] load_view   [2][16];
+  logic [29:0] target_view [2];
+  int          load_pass;
+
+  always @(negedge clk)
+    if (load_pass >= 0 && upd_valid[0])
+      load_view[load_pass][upd_cond[3:0]] = {upd_tap[29:0], upd_bias[9:0], upd_mae[9:0]};
+
+  // A context without saved data holds whatever its SRAM words hold. Its load must run and end
+  // like any other, and two loads of it must give the same rows and target.
+  task automatic load_unsaved_context(int context_index);
+    logic [31:0] data;
+    for (int pass = 0; pass < 2; pass++) begin
+      bus_rows  = 0;
+      load_pass = pass;
+      command(1, context_index);
+      load_pass = -1;
+      target_view[pass] = upd_target;
+      if (bus_rows != CONDITIONS)
+        report_failure($sformatf("load of unsaved context %0d sent %0d rows on the update bus", context_index,
+                                 bus_rows));
+      if (!model.coefficients_undefined)
+        report_failure($sformatf("model took context %0d as saved", context_index));
+    end
+    for (int row = 0; row < CONDITIONS; row++)
+      if (load_view[0][row] !== load_view[1][row])
+        report_failure($sformatf("two loads of unsaved context %0d sent row %0d as %h and %h", context_index,
+                                 row, load_view[0][row], load_view[1][row]));
+    if (target_view[0] !== target_view[1])
+      report_failure($sformatf("two loads of unsaved context %0d gave the target %h and %h", context_index,
+                               target_view[0], target_view[1]));
+    apb_read(row_address(CONDITIONS - 1, 4), data);
+    if (last_error !== 1'b0)
+      report_failure("row read after the load of an unsaved context ended with an error");
+    apb_read(TARGET1 + 8, data);
+    if (last_error !== 1'b0)
+      report_failure("target read after the load of an unsaved context ended with an error");
+  endtask
+
   task automatic run_context();
     int values [5];
 
@@ -1422,6 +1517,11 @@ module npml_tb;
     expect_context(31);
     command(1, 17);
     expect_context(17);
+
+    // the next load sends every row on the bus, where the model checks it again
+    start_case("load_of_a_context_never_saved");
+    load_unsaved_context(5);
+    command(1, 17);
 
     start_case("refresh");
     bus_rows = 0;
@@ -1473,6 +1573,8 @@ module npml_tb;
     wait_cycles(30);
     if (model.context_defined[9])
       report_failure("model kept an interrupted save as defined");
+    load_unsaved_context(9);
+    command(1, 0);
     fill_coefficients(9);
     command(2, 9);
     fill_coefficients(10);
@@ -1565,7 +1667,7 @@ module npml_tb;
     for (int row = 0; row < CONDITIONS; row++)
       for (int port = 0; port < 4; port++) begin
         for (int i = 0; i < 16; i++)
-          routing[4*i +: 4] = 4'(i);
+          routing[4*i +: 4] = 4'(i % CONDITIONS);
         for (int lane = 0; lane < 4; lane++)
           routing[4*entries[lane] +: 4] = 4'((lane == port) ? row : (row + 1 + lane) % CONDITIONS);
         write_expect(MAP0, routing[31:0], 1'b0);
@@ -1619,8 +1721,8 @@ module npml_tb;
     saturate_each_row_and_port(1'b1);
     dec_credit = -1;
     write_expect(IRQ_EN, 32'h0, 1'b0);
-    write_expect(MAP0, 32'h7654_3210, 1'b0);
-    write_expect(MAP1, 32'hFEDC_BA98, 1'b0);
+    write_expect(MAP0, MAP0_RESET, 1'b0);
+    write_expect(MAP1, MAP1_RESET, 1'b0);
     drain();
   endtask
 
@@ -1662,8 +1764,8 @@ module npml_tb;
     read_expect(STATUS, 32'h2, 1'b0);
     if (bus_low[2] != 0)
       report_failure("MAE did not reach zero on the bus");
-    write_expect(MAP0, 32'h7654_3210, 1'b0);
-    write_expect(MAP1, 32'hFEDC_BA98, 1'b0);
+    write_expect(MAP0, MAP0_RESET, 1'b0);
+    write_expect(MAP1, MAP1_RESET, 1'b0);
 
     start_case("target_at_both_rails");
     write_expect(STATUS, 32'h2, 1'b0);
@@ -1743,7 +1845,7 @@ module npml_tb;
       set_row(row, 0, 0, 0, 0, 0);
   endtask
 
-  // Every lane hits row 15 with |w| = 0.25 (65536 in 2^-18), and a row read lags the
+  // Every lane hits the all-ones row with |w| = 0.25 (65536 in 2^-18), and a row read lags the
   // writes by seven groups. At mu_mae = 12 the MAE stops at the first read inside the dead
   // band of 2^-7, and the six groups in flight add 4 LSB each, so it ends 2020 LSB short of
   // 0.25. At mu_mae = 5 the four lanes give a loop gain of 1/8 per group, which rings past
@@ -1783,7 +1885,7 @@ module npml_tb;
     foreach (exponents[e])
       foreach (starts[k]) begin
         write_expect(CTRL, 32'h1E, 1'b0);
-        write_expect(row_address(15, 4), 32'(starts[k]), 1'b0);
+        write_expect(row_address(ONES_ROW, 4), 32'(starts[k]), 1'b0);
         step = (STEP_RESET & 32'hFFE0_FFFF) | (32'(exponents[e]) << 16);
         write_expect(STEP, step, exponents[e] > 12);
         if (last_error !== 1'b0)
@@ -1791,7 +1893,7 @@ module npml_tb;
         write_expect(CTRL, 32'h09, 1'b0);
         wait_cycles(exponents[e] <= 5 ? 400 : 8192);
         write_expect(CTRL, 32'h1E, 1'b0);
-        apb_read(row_address(15, 4), data);
+        apb_read(row_address(ONES_ROW, 4), data);
         $display("  mu_mae %0d from %0d: MAE %0d, %0d LSB from 0.25", exponents[e], starts[k], data,
                  int'(data) - MAE_TARGET);
         if (int'(data) < MAE_TARGET - MAE_BOUND || int'(data) > MAE_TARGET + MAE_BOUND)
@@ -1886,7 +1988,7 @@ module npml_tb;
     write_expect(CTRL, 32'h09, 1'b0);
     bits_const = 4'hF;
     stream(SMP_FIXED, DEC_ALIGNED, 1);
-    start_watch(15);
+    start_watch(ONES_ROW);
     wait_cycles(bench_delay + 400);
     watch_on = 1'b0;
     // |w| is 0.25, so the MAE settles at 64 on the bus (8 fraction bits)
@@ -1904,7 +2006,7 @@ module npml_tb;
     if (watch_mae.size() < 300 || settle > 80)
       report_failure("MAE did not settle within 80 writes at mu_mae = 5");
     drain();
-    apb_read(row_address(15, 4), data);
+    apb_read(row_address(ONES_ROW, 4), data);
     if (int'(data) < 63570 || int'(data) > 67502)
       report_failure($sformatf("MAE settled at %0d, expected 65536 within 3%%", data));
 
@@ -1913,7 +2015,7 @@ module npml_tb;
 
     start_case("consecutive_groups_one_condition");
     write_expect(CTRL, 32'h1E, 1'b0);
-    set_map_all(9);
+    set_map_all(9 % CONDITIONS);
     write_expect(STEP, 32'h0C05_0A04, 1'b0);
     write_expect(CTRL, CTRL_ALL, 1'b0);
     stream(SMP_CHANNEL, DEC_ALIGNED, 0);
@@ -1948,8 +2050,8 @@ module npml_tb;
 
     start_case("R7_not_a_bench_case");
     $display("  R7 concerns the floorplan and is covered by the floorplan run");
-    write_expect(MAP0, 32'h7654_3210, 1'b0);
-    write_expect(MAP1, 32'hFEDC_BA98, 1'b0);
+    write_expect(MAP0, MAP0_RESET, 1'b0);
+    write_expect(MAP1, MAP1_RESET, 1'b0);
     read_back_coefficients();
   endtask
 
@@ -2224,6 +2326,8 @@ module npml_tb;
     track = 1'b0;
     watch_on = 1'b0;
     bus_rows = 0;
+    load_pass = -1;
+    undefined_seen = 3'b000;
     bench_drops = 0;
     latency_max = 0;
     adapted_samples = 0;
