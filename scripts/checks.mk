@@ -20,9 +20,11 @@ define need_files
 	done
 endef
 
-.PHONY: checks check-fourstate check-reset-edge check-scan check-utilization check-vt
+.PHONY: checks check-fourstate check-reset-edge check-scan check-utilization check-vt \
+        check-conditions8 check-counter-wrap check-r5-long
 
-checks: check-fourstate check-reset-edge check-scan check-utilization check-vt
+checks: check-fourstate check-reset-edge check-scan check-utilization check-vt \
+        check-conditions8 check-counter-wrap check-r5-long
 
 # ----------------------------------------------------------------------------
 # Four-state run after reset
@@ -70,6 +72,96 @@ check-reset-edge:
 	else \
 	    tail -3 $(RESET_EDGE_DIR)/reset_edge.log; \
 	    echo "FAIL: reset edge, log in $(RESET_EDGE_DIR)/reset_edge.log"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Bench at eight conditions
+# ----------------------------------------------------------------------------
+
+BENCH_RTL        ?= $(RTL) $(SRAM_MODELS)
+BENCH_MODEL      ?= model/npml_model.sv
+BENCH_FILES       = $(BENCH_RTL) $(KIT_CELLS) $(BENCH_MODEL) tb/npml_tb.sv
+CONDITIONS8_DIR   = $(CHECKS)/conditions8
+CONDITIONS8_FILES = $(BENCH_FILES) tests/conditions8_tb.sv
+
+# Every bench run of design.json, with the period of the first clock added as
+# the sign-off adds it. The busy run is left out, because at eight conditions a
+# command ends within the turnaround of the APB handshake, so no access can
+# meet it.
+define bench_runs
+python3 -c 'import json, sys; design = json.load(open("design.json")); \
+period = design["clocks"][0]["period_ns"]; runs = design["bench"]["plusargs"]; \
+sys.exit("no bench runs") if not runs else None; \
+[print(run + " +period_ns=" + str(period)) for run in runs if not run.startswith("+test=busy")]'
+endef
+
+check-conditions8:
+	$(call need_files,$(CONDITIONS8_FILES) design.json,conditions 8)
+	@rm -rf $(CONDITIONS8_DIR) && mkdir -p $(CONDITIONS8_DIR)
+	@$(bench_runs) > $(CONDITIONS8_DIR)/runs.txt || { echo "FAIL: conditions 8, bench runs unreadable"; exit 1; }
+	@echo "conditions 8: skipped +test=busy, no access can meet a command of eight rows"
+	@failed=0; \
+	while read -r run; do \
+	    log=$(CONDITIONS8_DIR)/$$(echo "$${run% +period_ns=*}" | tr -d '+' | tr ' =' '_-').log; \
+	    $(CHECK_PINNED) $(call simulate,conditions8_tb,$(CONDITIONS8_FILES)) $$run > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "conditions 8: pass $$run"; \
+	    else \
+	        failed=$$((failed + 1)); \
+	        grep -E '^(CHECK FAILED|MISMATCH)' $$log | head -5; \
+	        echo "conditions 8: FAIL $$run, log in $$log"; \
+	    fi; \
+	done < $(CONDITIONS8_DIR)/runs.txt; \
+	registers=$(CONDITIONS8_DIR)/test-registers.log; \
+	grep -q 'CONDITIONS = 8: an entry of 8 or 15 in any position is refused' $$registers || \
+	    { failed=$$((failed + 1)); echo "conditions 8: the registers run did not test the refused map entries"; }; \
+	if [ $$failed -eq 0 ]; then echo "PASS: conditions 8"; else echo "FAIL: conditions 8, $$failed failed"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# ADAPT_COUNT wrap
+# ----------------------------------------------------------------------------
+
+COUNTER_WRAP_DIR   = $(CHECKS)/counter_wrap
+COUNTER_WRAP_FILES = tests/counter_wrap_tb.sv $(BENCH_RTL) $(KIT_CELLS) $(BENCH_MODEL)
+
+check-counter-wrap:
+	$(call need_files,$(COUNTER_WRAP_FILES),counter wrap)
+	@rm -rf $(COUNTER_WRAP_DIR) && mkdir -p $(COUNTER_WRAP_DIR)
+	@$(CHECK_PINNED) $(call simulate,counter_wrap_tb,$(COUNTER_WRAP_FILES)) \
+	    > $(COUNTER_WRAP_DIR)/counter_wrap.log 2>&1; \
+	status=$$?; \
+	grep '^counter_wrap:' $(COUNTER_WRAP_DIR)/counter_wrap.log; \
+	if [ $$status -eq 0 ] && grep -q '^COUNTER WRAP PASS' $(COUNTER_WRAP_DIR)/counter_wrap.log && \
+	    ! grep -q 'COUNTER WRAP FAIL' $(COUNTER_WRAP_DIR)/counter_wrap.log; then \
+	    echo "PASS: counter wrap"; \
+	else \
+	    tail -3 $(COUNTER_WRAP_DIR)/counter_wrap.log; \
+	    echo "FAIL: counter wrap, log in $(COUNTER_WRAP_DIR)/counter_wrap.log"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# R5 over 10^6 hits
+# ----------------------------------------------------------------------------
+
+R5_LONG_DIR = $(CHECKS)/r5_long
+
+# 250,000 groups of four samples, all on row 0, give 10^6 hits. The review run
+# then lasts about 310 us of simulated time, close to the bench's watchdog of
+# 400 us, so the watchdog is raised to 1 ms.
+check-r5-long:
+	$(call need_files,$(BENCH_FILES),r5 long)
+	@rm -rf $(R5_LONG_DIR) && mkdir -p $(R5_LONG_DIR)
+	@$(CHECK_PINNED) $(call simulate,npml_tb,$(BENCH_FILES)) +test=review +r5_cycles=250000 \
+	    +watchdog_us=1000 +period_ns=1.0 > $(R5_LONG_DIR)/review.log 2>&1; \
+	status=$$?; \
+	grep -E '^ +[0-9]+ hits on row 0' $(R5_LONG_DIR)/review.log; \
+	if [ $$status -eq 0 ] && grep -q '^ *1000000 hits on row 0' $(R5_LONG_DIR)/review.log && \
+	    grep -q '^BENCH PASS' $(R5_LONG_DIR)/review.log && ! grep -q 'BENCH FAIL' $(R5_LONG_DIR)/review.log; then \
+	    echo "PASS: r5 long"; \
+	else \
+	    grep -E '^(CHECK FAILED|MISMATCH)' $(R5_LONG_DIR)/review.log | head -5; \
+	    echo "FAIL: r5 long, log in $(R5_LONG_DIR)/review.log"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------
