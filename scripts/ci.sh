@@ -50,6 +50,12 @@ step early            bash -c "signoff run signoff/npml.toml -j 8 --early build/
                           grep -q '^SIGNOFF PARTIAL' $SIGNOFF_LOG"
 
 # ----------------------------------------------------------------------------
+# Bench at eight conditions, counter wrap, R5 over 10^6 hits
+# ----------------------------------------------------------------------------
+
+step bench-checks     make check-conditions8 check-counter-wrap check-r5-long
+
+# ----------------------------------------------------------------------------
 # Function checks, collected
 # ----------------------------------------------------------------------------
 
