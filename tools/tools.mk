@@ -20,3 +20,7 @@ simulate_random = $(SIMULATE) --two-state=random:$(4) --two-state-module $(3) --
 
 # Netlists run on the kit's cell models without their timing
 simulate_cells  = $(SIMULATE) -nospecify --top $(1) $(2)
+
+# The same, with the toggle counts of the nets under SCOPE written to FILE as
+# SAIF: $(call simulate_activity,TOP,FILES,SCOPE,FILE)
+simulate_activity = $(SIMULATE) -nospecify --activity $(4) --activity-scope $(3) --top $(1) $(2)
