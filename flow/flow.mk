@@ -183,8 +183,27 @@ $(HANDOFF)/npml_ss.lib: $(BUILD)/handoff.sum $(HANDOFF)/npml.spef
 $(HANDOFF)/npml_ff.lib: $(BUILD)/handoff.sum $(HANDOFF)/npml.spef
 	$(call handoff_step,handoff_ff,$@,HANDOFF_VIEW=model HANDOFF_CORNER=FF)
 
-$(HANDOFF)/npml_ir.rpt: $(BUILD)/handoff.sum $(HANDOFF)/npml.spef
-	$(call handoff_step,handoff_ir,$@,HANDOFF_VIEW=ir)
+# The bench's workload run on the final netlist, the run that the sign-off's
+# power check reads, gives the activity of the IR report. The kit models its
+# RVT cells alone, so a copy of the netlist names RVT cells throughout.
+WORKLOAD       = $(BUILD)/workload
+BENCH_FILES   := $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))'))
+WORKLOAD_ARGS ?= +test=workload +period_ns=1.0
+
+$(WORKLOAD)/npml.saif: $(FINAL)/npml.v $(BENCH_FILES) $(DESIGN)
+	@mkdir -p $(@D) && rm -f $@ $@.new
+	@sed -E 's/_ASAP7_75t_(SL|L) /_ASAP7_75t_R /' $< > $(WORKLOAD)/netlist.v
+	@$(PINNED) $(call simulate_activity,npml_tb,$(BENCH_FILES) $(WORKLOAD)/netlist.v $(KIT_CELLS) $(SRAM_MODELS),npml_tb.dut,$@.new) \
+	    $(WORKLOAD_ARGS) > $(WORKLOAD)/workload.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(WORKLOAD)/workload.log && test -s $@.new; then \
+	    mv $@.new $@; \
+	else \
+	    tail -5 $(WORKLOAD)/workload.log; rm -f $@.new; echo "handoff: workload run failed, log in $(WORKLOAD)/workload.log"; exit 1; \
+	fi
+
+$(HANDOFF)/npml_ir.rpt: $(BUILD)/handoff.sum $(HANDOFF)/npml.spef $(WORKLOAD)/npml.saif
+	$(call handoff_step,handoff_ir,$@,HANDOFF_VIEW=ir HANDOFF_ACTIVITY=$(abspath $(WORKLOAD)/npml.saif))
 
 $(HANDOFF)/npml.v: $(FINAL)/npml.v
 	@mkdir -p $(@D)
@@ -194,13 +213,14 @@ $(HANDOFF)/npml.gds: $(FINAL)/npml.gds
 	@mkdir -p $(@D)
 	cp $< $@.new && test -s $@.new && mv $@.new $@ || { rm -f $@.new; echo "handoff: no GDS in $<"; exit 1; }
 
-# Vt mix of the final cells, counted and judged by scripts/check_vt.tcl
+# Vt mix of the final cells by count and area, judged by count in scripts/check_vt.tcl
 $(HANDOFF)/npml_vt.rpt: $(FINAL)/npml.def scripts/check_vt.tcl flow/settings.tcl
 	@mkdir -p $(@D) && rm -f $@
 	@FLOW_DIR=$(CURDIR)/flow DEF=$(abspath $(FINAL)/npml.def) $(PINNED) openroad -no_splash -exit \
 	    scripts/check_vt.tcl > $(BUILD)/handoff_vt.log 2>&1; \
 	status=$$?; \
-	{ echo "Vt mix of npml, final layout"; echo; grep -E '^(vt:|pass|FAIL|PASS)' $(BUILD)/handoff_vt.log; } > $@.new; \
+	{ echo "Vt mix of npml, final layout (DEF sha256 $$(sha256sum $(FINAL)/npml.def | cut -c1-16))"; echo; \
+	  grep -E '^(vt:|pass|FAIL|PASS)' $(BUILD)/handoff_vt.log; } > $@.new; \
 	if [ $$status -eq 0 ] && grep -q '^PASS: vt mix' $@.new; then \
 	    mv $@.new $@; cat $@; \
 	else \

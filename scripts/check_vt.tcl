@@ -27,8 +27,10 @@ set rvt_min  35
 # Taps, fill and decaps hold no logic, so they stay out of the shares.
 set physical {TAPCELL* FILLER* DECAP*}
 set counts {R 0 L 0 SL 0}
+set areas {R 0.0 L 0.0 SL 0.0}
 set unknown {}
 set skipped 0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -41,6 +43,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour]} {
         dict incr counts $flavour
+        dict set areas $flavour [expr {[dict get $areas $flavour] + \
+            double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     } else {
         lappend unknown $name
     }
@@ -57,9 +61,15 @@ proc share {flavour} {
     expr {100.0 * [dict get $::counts $flavour] / $::cells}
 }
 
-puts [format "vt: %d logic cells, %d taps and fill left out" $cells $skipped]
+set area [expr {[dict get $areas R] + [dict get $areas L] + [dict get $areas SL]}]
+
+# The limits are shares of cells. Shares of area are given beside them.
+puts "vt: layout $::env(DEF)"
+puts [format "vt: %d logic cells of %.1f um2, %d taps and fill left out" $cells $area $skipped]
+puts [format "vt: %-4s %6s %6s %10s %6s" flavour cells share "area um2" share]
 foreach {flavour label} {SL SLVT L LVT R RVT} {
-    puts [format "vt: %-4s %6d cells %5.1f%%" $label [dict get $counts $flavour] [share $flavour]]
+    puts [format "vt: %-4s %6d %5.1f%% %10.1f %5.1f%%" $label [dict get $counts $flavour] [share $flavour] \
+        [dict get $areas $flavour] [expr {100.0 * [dict get $areas $flavour] / $area}]]
 }
 
 # ----------------------------------------------------------------------------
