@@ -75,8 +75,10 @@ module npml_tb #(
   real period_ns;
   real pclk_half_ns;
 
-  logic         clk;
-  logic         pclk;
+  // Both clocks start at 0 in their declaration. A four-state simulator would otherwise see a
+  // falling edge at time 0 that a two-state one does not, and the random streams would part.
+  logic         clk = 1'b0;
+  logic         pclk = 1'b0;
   logic         rst_n;
   logic         presetn;
   logic         smp_valid;
