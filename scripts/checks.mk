@@ -86,8 +86,7 @@ CONDITIONS8_FILES = $(BENCH_FILES) tests/conditions8_tb.sv
 
 # Every bench run of design.json, with the period of the first clock added as
 # the sign-off adds it. The busy run is left out, because at eight conditions a
-# command ends within the turnaround of the APB handshake, so no access can
-# meet it.
+# command ends before the accesses that the run sends to meet it.
 define bench_runs
 python3 -c 'import json, sys; design = json.load(open("design.json")); \
 period = design["clocks"][0]["period_ns"]; runs = design["bench"]["plusargs"]; \
@@ -99,7 +98,7 @@ check-conditions8:
 	$(call need_files,$(CONDITIONS8_FILES) design.json,conditions 8)
 	@rm -rf $(CONDITIONS8_DIR) && mkdir -p $(CONDITIONS8_DIR)
 	@$(bench_runs) > $(CONDITIONS8_DIR)/runs.txt || { echo "FAIL: conditions 8, bench runs unreadable"; exit 1; }
-	@echo "conditions 8: skipped +test=busy, no access can meet a command of eight rows"
+	@echo "conditions 8: skipped +test=busy, a command of eight rows ends before its accesses"
 	@failed=0; \
 	while read -r run; do \
 	    log=$(CONDITIONS8_DIR)/$$(echo "$${run% +period_ns=*}" | tr -d '+' | tr ' =' '_-').log; \
