@@ -61,6 +61,9 @@ layout, after the reset buffer fix (the first failed ``electrical``); L5, on
 * ``c2_eco_stage.rst``: the post-route repair stage on the S6 layout, where
   it found nothing to repair, and its test on a layout made to miss (C2,
   C2-T).
+* ``c3_mutant_proofs.rst``: the equivalence proof of the context mutant 95
+  from the reset state, its failing mutant and covers, and the comparison
+  that shows lane mutant 91 differing only through ``scan_en`` (C3).
 
 3 RTL freeze
 ============
