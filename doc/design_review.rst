@@ -67,7 +67,7 @@ are named by their ``+test`` argument.
      - Each step is a rounded shift of the magnitude, then signed (section
        2.4).
      - ``+test=review``, a row held at its optimum with white errors, 10^5
-       hits by default and 10^6 with ``+r5_cycles=250000``
+       hits, and ``make check-r5-long``, the same case with 10^6 hits
    * - R6
      - The target is read in S1 and the rows in S2, both written at E8, so a
        model with a single seven-cycle loop differs from the RTL from the
@@ -108,7 +108,9 @@ are named by their ``+test`` argument.
      - minor
      - Below 16 conditions the reset map uses the three most recent bits, and
        an entry of ``CONDITIONS`` or more is refused (section 2.2).
-     - ``+test=registers``, and all runs at the final ``CONDITIONS``
+     - ``make check-conditions8``, every run but ``busy`` at ``CONDITIONS``
+       = 8, where ``+test=registers`` writes entries of 8 and 15 in each
+       position of both map words, and all runs at the final ``CONDITIONS``
    * - R11
      - The map takes two 32-bit writes, and about 20 cycles adapt with half a
        new map.
