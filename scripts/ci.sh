@@ -56,6 +56,12 @@ step early            bash -c "signoff run signoff/npml.toml -j 8 --early build/
 step bench-checks     make check-conditions8 check-counter-wrap check-r5-long
 
 # ----------------------------------------------------------------------------
+# Surviving mutants, proof and comparison
+# ----------------------------------------------------------------------------
+
+step mutant-proofs    make check-mutant-proofs check-mutant-91-scan
+
+# ----------------------------------------------------------------------------
 # Function checks, collected
 # ----------------------------------------------------------------------------
 
