@@ -145,9 +145,16 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # ----------------------------------------------------------------------------
 
 # Both resets clear their synchronizers asynchronously, so they have no clock
-# of their own. In func they reach only the synchronizers and the flop behind
-# each, and in test_mode the bypass carries them to every register. A bound of
-# one clk period keeps their spread across the block short, and hold is not
-# timed.
-set_max_delay 1000 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets
+# of their own. A bound of one clk period keeps their spread across the block
+# short, and hold is not timed. In test_mode the bypass carries them to every
+# register, so shift and layout bound them everywhere. In func the bound names
+# the clear pins of the three synchronizers, because the closed bypass would
+# otherwise end three paths at its own inputs.
+set reset_ends {}
+if {$mode eq "func"} {
+    set reset_ends [list -to [get_pins {u_reset_sync.stage*/RESETN
+                                        u_apb.u_preset_sync.stage*/RESETN
+                                        u_apb.u_core_reset_watch.stage*/RESETN}]]
+}
+set_max_delay 1000 -ignore_clock_latency -from $resets {*}$reset_ends
+set_false_path -hold -from $resets {*}$reset_ends
