@@ -64,6 +64,9 @@ layout, after the reset buffer fix (the first failed ``electrical``); L5, on
 * ``c3_mutant_proofs.rst``: the equivalence proof of the context mutant 95
   from the reset state, its failing mutant and covers, and the comparison
   that shows lane mutant 91 differing only through ``scan_en`` (C3).
+* ``c4_views.rst``: the hand-off views of the S6 layout timed in a top of
+  two channels against flat timing, their fixes, the abstract for a top
+  router, the IR report from the workload and the Vt mix by area (C4).
 
 3 RTL freeze
 ============
