@@ -8,8 +8,8 @@ SIMULATE     = poppy sim
 REFERENCE    = gatesyn ref
 PROVE        = eqcheck --config
 
-# Options of the post-route timing repair, read by flow/eco.tcl
-REPAIR_OPTIONS = tools/repair.tcl
+# Options of the layout tool that the stages and scripts take, read by flow/open.tcl
+LAYOUT_OPTIONS = tools/layout.tcl
 
 # Simulation of a bench: $(call simulate,TOP,FILES)
 simulate        = $(SIMULATE) --top $(1) $(2)

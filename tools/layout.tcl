@@ -1,6 +1,10 @@
 # ----------------------------------------------------------------------------
-# repair.tcl : laypnr options of the post-route timing repair
+# layout.tcl : laypnr options of the layout stages
 # ----------------------------------------------------------------------------
+
+# Extraction and router check
+set extract_options     {-for_timing}
+set route_check_options {-check_only}
 
 # laypnr's repair_timing moves standing cells unless told not to, and its hold
 # repair also pads ends that already meet the hold margin. In the test of
