@@ -157,4 +157,7 @@ if {$mode eq "func"} {
                                         u_apb.u_core_reset_watch.stage*/RESETN}]]
 }
 set_max_delay 1000 -ignore_clock_latency -from $resets {*}$reset_ends
-set_false_path -hold -from $resets {*}$reset_ends
+
+# The hold side keeps its full extent in every mode. Narrowed like the bound,
+# it gave the hand-off timing model hold arcs on both resets.
+set_false_path -hold -from $resets
