@@ -15,7 +15,7 @@ file mkdir $reports
 
 proc extract_and_time {} {
     set ::clock_tree_built 1
-    extract_parasitics -for_timing -ext_model_file $::rcx_rules
+    extract_parasitics {*}$::extract_options -ext_model_file $::rcx_rules
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
 }
@@ -128,8 +128,7 @@ if {[llength $repairs] == 0} {
 
     # Standing cells must keep their places, since a move reroutes all of
     # their nets, and only the ends that miss get hold buffers. The options
-    # that say so to the layout tool come with its make include.
-    source $::env(REPAIR_OPTIONS)
+    # that say so to the layout tool come with its option file.
     if {"setup" in $repairs} {
         repair_timing -setup -setup_margin $grt_setup_margin {*}$repair_setup_options
     }
@@ -244,7 +243,7 @@ if {[llength $repairs] == 0} {
     detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $bottom_layer \
         -top_routing_layer $top_layer -droute_time_limit $route_time_limit -verbose 1
 
-    detailed_route -check_only -output_drc $reports/drc_check.rpt
+    detailed_route {*}$route_check_options -output_drc $reports/drc_check.rpt
     set channel [open $reports/drc_check.rpt]
     set violations [regexp -all -line {^violation type:} [read $channel]]
     close $channel

@@ -31,7 +31,7 @@ write_verilog -remove_cells [concat $tap_cell $decap_cells $filler_cells] $build
 # ----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_parasitics {*}$extract_options -ext_model_file $rcx_rules
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 

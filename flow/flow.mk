@@ -56,13 +56,14 @@ $(BUILD)/synth/npml.v: $(BUILD)/synth/npml.sum
 
 # Each stage reads the database of the one before and writes its own.
 LAYOUT_ENV    = FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(abspath $(BUILD)) THREADS=$(THREADS) \
-                SDC_FILE=$(abspath $(SDC)) NPML_MODE=layout
+                SDC_FILE=$(abspath $(SDC)) NPML_MODE=layout \
+                LAYOUT_OPTIONS=$(abspath $(LAYOUT_OPTIONS))
 
 define run_stage
 	$(LAYOUT_ENV) $(PINNED) $(LAYOUT) flow/$(1).tcl > $(BUILD)/$(or $(2),$(1)).log 2>&1 || { tail -30 $(BUILD)/$(or $(2),$(1)).log; exit 1; }
 endef
 
-STAGE_COMMON  = flow/settings.tcl flow/open.tcl $(SDC)
+STAGE_COMMON  = flow/settings.tcl flow/open.tcl $(SDC) $(LAYOUT_OPTIONS)
 
 $(BUILD)/floorplan.sum: $(BUILD)/synth/npml.v FORCE
 	$(call stamp,$(BUILD)/synth/npml.v flow/floorplan.tcl $(STAGE_COMMON))
@@ -120,9 +121,9 @@ $(BUILD)/9_route.odb: $(BUILD)/route.sum
 	$(call run_stage,route)
 
 $(BUILD)/eco.sum: $(BUILD)/9_route.odb FORCE
-	$(call stamp,$(BUILD)/9_route.odb flow/eco.tcl $(REPAIR_OPTIONS) $(TREE_COMMON))
+	$(call stamp,$(BUILD)/9_route.odb flow/eco.tcl $(TREE_COMMON))
 $(BUILD)/10_eco.odb: $(BUILD)/eco.sum
-	REPAIR_OPTIONS=$(abspath $(REPAIR_OPTIONS)) $(call run_stage,eco)
+	$(call run_stage,eco)
 
 FINAL         = $(BUILD)/final
 

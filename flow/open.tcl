@@ -17,6 +17,7 @@ foreach lib $fast_libs {
 read_db $build/$stage_input
 read_sdc $::env(SDC_FILE)
 source $rc_script
+source $::env(LAYOUT_OPTIONS)
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -29,7 +29,7 @@ detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $bottom_layer 
     -top_routing_layer $top_layer -droute_time_limit $route_time_limit -verbose 1
 
 # Supply wires count too: the checker reads the grid's vias with the rest.
-detailed_route -check_only -output_drc $reports/drc_check.rpt
+detailed_route {*}$route_check_options -output_drc $reports/drc_check.rpt
 set channel [open $reports/drc_check.rpt]
 set violations [regexp -all -line {^violation type:} [read $channel]]
 close $channel

@@ -122,7 +122,7 @@ padded far more than the misses. Its hold repair found 8 ends under the
 margin and inserted 657 buffers, one on each of 656 ends, and 1,579 nets
 were rerouted. The layout tool's hold repair also pads ends that already
 meet the margin unless an option stops it. That option now comes from
-``tools/repair.tcl`` together with the one that keeps standing cells in
+``tools/layout.tcl`` together with the one that keeps standing cells in
 place (see ``tools/README.rst``), and the run above used both.
 
 4 Not checked

@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/clocks.tcl
 
 set ::clock_tree_built 1
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_parasitics {*}$extract_options -ext_model_file $rcx_rules
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
