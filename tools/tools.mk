@@ -8,6 +8,10 @@ SIMULATE     = poppy sim
 REFERENCE    = gatesyn ref
 PROVE        = eqcheck --config
 
+# The hand-off SPEF is extracted in OpenROAD, because laypnr reads 8.8% or
+# more capacitance than the sign-off's extraction from the same kit rules.
+EXTRACT      = openroad -no_splash -exit
+
 # Options of the layout tool that the stages and scripts take, read by flow/open.tcl
 LAYOUT_OPTIONS = tools/layout.tcl
 
