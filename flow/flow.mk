@@ -159,21 +159,26 @@ $(FINAL)/npml.gds: $(BUILD)/gds.sum
 HANDOFF         = $(BUILD)/handoff
 HANDOFF_LIMITS ?= signoff/npml.limits.toml
 
-# One session of flow/handoff.tcl: $(call handoff_step,LOG,VIEWS,ENVIRONMENT).
+# One session of flow/handoff.tcl: $(call handoff_step,LOG,VIEWS,ENVIRONMENT[,TOOL]).
 # A view that is missing or empty fails the step, and a failed step leaves none.
 define handoff_step
 	@rm -f $(2)
-	( $(3) HANDOFF_LIMITS=$(abspath $(HANDOFF_LIMITS)) $(call run_stage,handoff,$(1)) ) || { rm -f $(2); exit 1; }
+	( $(3) HANDOFF_LIMITS=$(abspath $(HANDOFF_LIMITS)) $(LAYOUT_ENV) $(PINNED) $(or $(4),$(LAYOUT)) flow/handoff.tcl \
+	    > $(BUILD)/$(1).log 2>&1 ) || { tail -30 $(BUILD)/$(1).log; rm -f $(2); exit 1; }
 	@for view in $(2); do \
 	    test -s $$view || { echo "handoff: $$view missing or empty"; rm -f $(2); exit 1; }; \
 	done
 endef
 
-$(BUILD)/handoff.sum: $(FINAL)/npml.odb FORCE
-	$(call stamp,$(FINAL)/npml.odb flow/handoff.tcl flow/settings.tcl $(SDC) $(HANDOFF_LIMITS))
+$(BUILD)/handoff.sum: $(FINAL)/npml.odb $(FINAL)/npml.def FORCE
+	$(call stamp,$(FINAL)/npml.odb $(FINAL)/npml.def flow/handoff.tcl flow/settings.tcl $(SDC) $(HANDOFF_LIMITS),$(EXTRACT))
 
-$(HANDOFF)/npml.lef $(HANDOFF)/npml.spef &: $(BUILD)/handoff.sum
-	$(call handoff_step,handoff_abstract,$(HANDOFF)/npml.lef $(HANDOFF)/npml.spef,HANDOFF_VIEW=abstract)
+$(HANDOFF)/npml.lef: $(BUILD)/handoff.sum
+	$(call handoff_step,handoff_abstract,$@,HANDOFF_VIEW=abstract)
+
+# The SPEF is extracted from the DEF as the sign-off extracts it.
+$(HANDOFF)/npml.spef: $(BUILD)/handoff.sum
+	$(call handoff_step,handoff_parasitics,$@,HANDOFF_VIEW=parasitics,$(EXTRACT))
 
 $(HANDOFF)/npml.sdc: $(BUILD)/handoff.sum $(HANDOFF)/npml.spef
 	$(call handoff_step,handoff_sdc,$@,HANDOFF_VIEW=constraints)

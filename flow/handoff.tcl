@@ -33,9 +33,11 @@ proc pin_group {text pin} {
 
 # One corner a session: with both loaded, the fast model takes the slow
 # clock-to-output and hides hold misses at the top. Power is judged on the
-# typical views, the only ones that the SRAMs have.
+# typical views, the only ones that the SRAMs have. The extraction reads the
+# slow Liberty only for its resistance unit.
 switch $view {
     abstract    { set corner "" }
+    parasitics  { set corner SS }
     constraints { set corner SS }
     model       { set corner $::env(HANDOFF_CORNER) }
     ir          { set corner TT }
@@ -55,7 +57,15 @@ foreach lib $libs {
     read_liberty $lib
 }
 
-read_db $build/final/npml.odb
+# The extraction session cannot read the layout database, so it takes the DEF.
+if {$view eq "parasitics"} {
+    foreach lef [list $tech_lef {*}$cell_lefs {*}$macro_lefs] {
+        read_lef $lef
+    }
+    read_def $build/final/npml.def
+} else {
+    read_db $build/final/npml.odb
+}
 
 # ----------------------------------------------------------------------------
 # Abstract and parasitics
@@ -78,8 +88,40 @@ if {$view eq "abstract"} {
     set channel [open $handoff/npml.lef w]
     puts -nonewline $channel $note$abstract
     close $channel
+    exit
+}
 
-    # The kit's rules hold one RC model, so one SPEF serves both corners.
+# The cut layers take their resistance from the kit's RC script, which gives
+# it in the Liberty unit, and the database holds ohms. The script is run in a
+# safe interpreter that keeps the via values alone. The kit's rules hold one
+# RC model, so one SPEF serves both corners.
+if {$view eq "parasitics"} {
+    set via_resistance {}
+    proc kit_layer_rc {args} {
+        if {[dict exists $args -via]} {
+            dict set ::via_resistance [dict get $args -via] [dict get $args -resistance]
+        }
+    }
+    set kit [interp create -safe]
+    $kit alias set_layer_rc kit_layer_rc
+    $kit alias set_wire_rc list
+    $kit eval [read_text $rc_script]
+    interp delete $kit
+    if {![dict size $via_resistance]} {
+        error "handoff: no via resistance in $rc_script"
+    }
+
+    set ohms [sta::unit_scale resistance]
+    dict for {layer value} $via_resistance {
+        set cut [[ord::get_db_tech] findLayer $layer]
+        if {$cut eq "NULL" || $cut eq ""} {
+            error "handoff: no layer $layer in the technology LEF"
+        }
+        $cut setResistance [expr {$value * $ohms}]
+        puts [format "handoff: %s %g ohm" $layer [expr {$value * $ohms}]]
+    }
+
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $handoff/npml.spef
     exit
