@@ -27,7 +27,7 @@ def judge(ok, text):
 # ----------------------------------------------------------------------------
 
 def read_slacks(folder):
-    """{(group, check, endpoint): slack in ps} from a session's slack table."""
+    """{(group, check, endpoint): [slack in ps, ...]} from a session's slack table."""
     slacks = {}
     try:
         with open(f"{folder}/slacks.tsv") as table:
@@ -36,7 +36,7 @@ def read_slacks(folder):
                 if len(fields) != 4:
                     raise SystemExit(f"views: unparsed line in {folder}/slacks.tsv: {line.strip()}")
                 group, check, endpoint, slack = fields
-                slacks[(group, check, endpoint)] = float(slack)
+                slacks.setdefault((group, check, endpoint), []).append(float(slack))
     except OSError:
         raise SystemExit(f"views: missing {folder}/slacks.tsv")
     return slacks
@@ -52,12 +52,16 @@ def paths(folder, group, check, slacks):
         raise SystemExit(f"views: missing report {path}")
     except (ValueError, KeyError):
         raise SystemExit(f"views: unreadable report {path}")
+    # An end can be reported twice, as a recovery check and as a plain bound,
+    # so each path takes the exact slack nearest its rounded one.
     found = []
     for entry in checks:
         key = (group, check, entry["endpoint"])
-        if key not in slacks:
+        rounded = entry["slack"] * 1e12
+        nearest = min(slacks.get(key, []), key=lambda slack: abs(slack - rounded), default=None)
+        if nearest is None or abs(nearest - rounded) > 1e-3 * abs(rounded) + 0.01:
             raise SystemExit(f"views: no exact slack for {entry['endpoint']} in {folder}")
-        found.append({"slack": slacks[key], "crpr": entry.get("crpr", 0.0) * 1e12,
+        found.append({"slack": nearest, "crpr": entry.get("crpr", 0.0) * 1e12,
                       "endpoint": entry["endpoint"], "group": entry["path_group"]})
     return found
 
@@ -78,15 +82,18 @@ def compare(folder, corners, tolerance):
             for check in CHECKS:
                 name = f"{corner} {group} {check}"
                 found = paths(flat_dir, group, check, flat_slacks)
-                # A reset path that ends at a gate which func mode holds shut
-                # has no clock, so no Liberty arc can stand for it.
+                # The flat timer also reports a reset bound as a plain path
+                # delay, at the bypass gate that func mode holds shut or at a
+                # clear pin without its recovery time. No clock ends it, so no
+                # Liberty arc can stand for it. The recovery checks of the same
+                # pins are compared.
                 internal = [path for path in found if group == "resets" and path["group"] == "path delay"]
                 clocked = [path for path in found if path not in internal]
                 models = [worst(paths(top_dir, f"{channel}_{group}", check, top_slacks)) for channel in CHANNELS]
                 if internal:
                     path = worst(internal)
                     print(f"{corner:6} {group:13} {check:5} {path['slack']:9.2f} {'':>9} {'no arc':>9} {'no arc':>9} "
-                          f"{'':7}  ends at {path['endpoint']}")
+                          f"{'':7}  plain bound, ends at {path['endpoint']}")
                 if not clocked and all(model is None for model in models):
                     print(f"{corner:6} {group:13} {check:5} {'untimed':>9} {'':>9} {'untimed':>9} {'untimed':>9}")
                     judge(group == "resets" and check == "hold", f"{name}: no path flat or in the model")
