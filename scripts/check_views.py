@@ -66,18 +66,37 @@ def paths(folder, group, check, slacks):
     return found
 
 
+def read_shifts(folder):
+    """{group: ps} by which the sign-off's reading moves a flat group's slack."""
+    shifts = {}
+    try:
+        with open(f"{folder}/shifts.tsv") as table:
+            for line in table:
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 2:
+                    raise SystemExit(f"views: unparsed line in {folder}/shifts.tsv: {line.strip()}")
+                shifts[fields[0]] = float(fields[1])
+    except OSError:
+        raise SystemExit(f"views: missing {folder}/shifts.tsv")
+    missing = [group for group in GROUPS if group not in shifts]
+    if missing:
+        raise SystemExit(f"views: no shift for {' '.join(missing)} in {folder}/shifts.tsv")
+    return shifts
+
+
 def worst(found):
     return min(found, key=lambda path: path["slack"]) if found else None
 
 
 def compare(folder, corners, tolerance):
     print()
-    print(f"{'corner':6} {'group':13} {'check':5} {'flat':>9} {'no credit':>9} {'ch0':>9} {'ch1':>9} {'diff':>7}")
+    print(f"{'corner':6} {'group':13} {'check':5} {'flat':>9} {'expected':>9} {'ch0':>9} {'ch1':>9} {'diff':>7}")
     for corner in corners:
         flat_dir = f"{folder}/flat_{corner.lower()}"
         top_dir = f"{folder}/top_{corner.lower()}"
         flat_slacks = read_slacks(flat_dir)
         top_slacks = read_slacks(top_dir)
+        shifts = read_shifts(flat_dir)
         for group in GROUPS:
             for check in CHECKS:
                 name = f"{corner} {group} {check}"
@@ -101,11 +120,13 @@ def compare(folder, corners, tolerance):
                 if not clocked or any(model is None for model in models):
                     judge(False, f"{name}: a path on one side only")
                     continue
-                # A flat output path shares the clock path of its register
-                # with the reference register and takes that credit, which no
-                # model can see. The worst end without it is the one to match.
+                # A flat output path takes credit for the clock path that its
+                # register shares with the reference register, which neither
+                # a model nor the sign-off gives. The worst end without it,
+                # with the output budgets read as the sign-off reads them, is
+                # the one to match.
                 flat = worst(clocked)
-                expected = min(path["slack"] - abs(path["crpr"]) for path in clocked)
+                expected = min(path["slack"] - abs(path["crpr"]) for path in clocked) + shifts[group]
                 differences = [model["slack"] - expected for model in models]
                 largest = max(differences, key=abs)
                 print(f"{corner:6} {group:13} {check:5} {flat['slack']:9.2f} {expected:9.2f} "

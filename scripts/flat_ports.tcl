@@ -46,8 +46,20 @@ foreach {clock edge} [list clk $::core_edge pclk $::apb_edge] {
     puts $origins [list set origin($clock,pin)   [get_full_name $pin]]
     puts $origins [list set origin($clock,early) $early]
     puts $origins [list set origin($clock,late)  $late]
+    set spread($clock) [expr {$late - $early}]
 }
 close $origins
+
+# The layout tool's timer counts an output's maximum budget from the early
+# arrival at the reference register and its minimum from the late one, with
+# credit for the shared clock path. The sign-off's timer takes the late and
+# the early arrival, without credit, so each output group moves by the spread.
+set shifts [open $out/shifts.tsv w]
+foreach {group clock direction max min patterns} $port_groups {
+    set shift [expr {$direction eq "out" ? $spread($clock) : 0.0}]
+    puts $shifts [join [list $group $shift] \t]
+}
+close $shifts
 
 # ----------------------------------------------------------------------------
 # Worst path of each group

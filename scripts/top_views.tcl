@@ -162,7 +162,10 @@ set_load $output_load [all_outputs]
 # ----------------------------------------------------------------------------
 
 # The origins are the clock arrivals at the register that the block's
-# budgets count from, taken from the flat timing of the same layout.
+# budgets count from, taken from the flat timing of the same layout. The
+# sign-off's timer counts every maximum budget from the late arrival and every
+# minimum from the early one, outputs included, and gives no credit for the
+# clock path shared with the register. The top does the same.
 source $::env(VIEWS_DIR)/flat_[string tolower $corner]/origins.tcl
 
 foreach {inst prefix} $channels {
@@ -175,8 +178,8 @@ foreach {inst prefix} $channels {
             set_input_delay -clock $clock -max [expr {$max + $origin($clock,late)}] $ports
             set_input_delay -clock $clock -min [expr {$min + $origin($clock,early)}] $ports
         } else {
-            set_output_delay -clock $clock -max [expr {$max - $origin($clock,early)}] $ports
-            set_output_delay -clock $clock -min [expr {$min - $origin($clock,late)}] $ports
+            set_output_delay -clock $clock -max [expr {$max - $origin($clock,late)}] $ports
+            set_output_delay -clock $clock -min [expr {$min - $origin($clock,early)}] $ports
         }
     }
 }
