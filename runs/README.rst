@@ -58,6 +58,9 @@ layout, after the reset buffer fix (the first failed ``electrical``); L5, on
 * ``s4_reset_review.rst``: the reset and MAE changes of the second design
   review, their layout runs, the whole sign-off run S4 and the release run
   S5 of ``make signoff`` from a clean checkout (L4 to L7, S4, S5).
+* ``c1_timing_closure.rst``: the timing exceptions and the endpoints that
+  each covers, the narrowed reset bound, and the worst paths and clock
+  latency of the S6 layout (C1, C1-N).
 * ``c2_eco_stage.rst``: the post-route repair stage on the S6 layout, where
   it found nothing to repair, and its test on a layout made to miss (C2,
   C2-T).
