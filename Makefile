@@ -11,6 +11,7 @@ include scripts/checks.mk
 include scripts/formal.mk
 include flow/views.mk
 include scripts/integration.mk
+include scripts/timing.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
