@@ -55,13 +55,12 @@ foreach name [lsort -dictionary $ports] {
         lappend cells [$master getName]/$pin_name
     }
 
-    # The block reads apb_penable and apb_paddr[1:0] nowhere.
+    # The block reads apb_penable and apb_paddr[1:0] nowhere, and the
+    # extraction writes no net for a pin that meets no cell.
+    set wire 0.0
     if {[llength $cells] == 0} {
         set cells {none}
-    }
-
-    set wire 0.0
-    if {$net ne "NULL"} {
+    } elseif {$net ne "NULL"} {
         set wire [get_property [get_nets -of_objects [get_ports $name]] wire_capacitance]
         if {$wire <= 0.0} {
             error "port_loads: $name has no wire capacitance in $::env(SPEF)"
