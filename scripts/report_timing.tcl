@@ -3,7 +3,6 @@
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/settings.tcl
-source $::env(FLOW_DIR)/clocks.tcl
 set_thread_count $::env(THREADS)
 
 set mode   $::env(NPML_MODE)
@@ -27,17 +26,16 @@ foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
 read_def $::env(DEF)
-
-source $rc_script
-source $::env(LAYOUT_OPTIONS)
-extract_parasitics {*}$extract_options -ext_model_file $rcx_rules
+read_spef $::env(SPEF)
 
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 
 # Every exception command is logged with its arguments as the SDC gives them,
-# so that its coverage can be counted below.
+# so that its coverage can be counted below. The call is passed on through
+# linsert and not {*}, because the timer reads each frame's command as a list
+# to find the SDC line, and a {*} there stops the SDC with a list error.
 namespace eval exception_log {
     variable calls {}
     variable commands {set_case_analysis set_disable_timing set_false_path set_max_delay
@@ -47,7 +45,7 @@ foreach command $exception_log::commands {
     rename ::$command ::exception_log::$command
     proc ::$command {args} [format {
         lappend ::exception_log::calls [list %1$s $args]
-        uplevel 1 [list ::exception_log::%1$s {*}$args]
+        uplevel 1 [linsert $args 0 ::exception_log::%1$s]
     } $command]
 }
 
@@ -55,6 +53,15 @@ set ::NPML_MODE $mode
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Recovery, removal and clock gating checks
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# The port budgets ask the timer for arrivals while the SDC is read, and a
+# load set after that is not timed until the SPEF is read again. The SDC sets
+# its loads first, so the second read guards the order only.
+read_spef $::env(SPEF)
 
 if {[sta::endpoint_count] == 0} {
     error "report_timing: no timed endpoint in mode $mode"
@@ -183,6 +190,28 @@ proc spread {values} {
     set sorted [lsort -real $values]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     list [llength $values] $mean [lindex $sorted 0] [lindex $sorted end]
+}
+
+# Port registers are those whose data input a budgeted input reaches, or
+# whose output reaches a budgeted output. The output ports come back as
+# endpoints of their own fanout and are passed over, because get_cells stops
+# with an error on a port.
+proc port_registers {ports} {
+    set pins {}
+    foreach pin [get_fanout -from $ports -endpoints_only] {
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock==1"] {
+            lappend pins [get_full_name $clock_pin]
+        }
+    }
+    foreach pin [get_fanin -to $ports -startpoints_only] {
+        if {![$pin is_top_level_port]} {
+            lappend pins [get_full_name $pin]
+        }
+    }
+    lsort -unique $pins
 }
 
 set port_clock_pins [port_registers [get_ports $budget_ports]]
