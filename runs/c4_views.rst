@@ -427,5 +427,6 @@ A top that reads the views must take note of the following.
 * Only the sign-off's slack check was run on this layout, with the
   constraints of commit a92eb7a, whose reset bound differs from that of S6.
   The whole sign-off was not run on these views.
-* The lead's layout of the final commit will differ from S6, and these
-  figures were not made on it.
+* The layout of later commits is the S6 layout byte for byte (the final DEF
+  of S7 and of the release run has the same sha256), so these figures hold
+  for it. The views of the release run were built by the same scripts.
