@@ -86,6 +86,23 @@ proc flops_of {clock} {
 set clk_flops  [flops_of clk]
 set pclk_flops [flops_of pclk]
 
+# With the scan enable or the clock enable of an ICG held at 1 (SE in shift),
+# the timer passes no rising edge through the gate, and every register behind
+# it would go untimed without a message. Such a session stops here.
+with_output_to_variable summary { report_worst_slack -max }
+set unclocked {}
+foreach cell [concat $clk_flops $pclk_flops] {
+    set pin [get_pins -of_objects $cell -filter "is_clock==1"]
+    if {[catch {expr {abs([get_property $pin arrival_max_rise]) < 1e9}} finite] || !$finite} {
+        lappend unclocked [get_full_name $pin]
+    }
+}
+if {[llength $unclocked]} {
+    error "report_timing: no rising clock edge reaches [llength $unclocked] of\
+           [llength [concat $clk_flops $pclk_flops]] register clock pins in mode $mode,\
+           first [lrange $unclocked 0 2]"
+}
+
 set samples      [get_ports {smp_valid smp_data[*] dec_valid dec_bits[*]}]
 set update_bus   [get_ports {upd_valid[*] upd_cond[*] upd_tap[*] upd_bias[*] upd_mae[*] upd_target[*]}]
 set apb_inputs   [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
