@@ -10,34 +10,64 @@ C1: timing exceptions, worst paths and clock latency
 1 Layout and runs
 =================
 
-All figures below were read by the timer on the final layout of run S6, the
-whole sign-off run of commit f0fe42d, which passed. The layout is read from
-its DEF with the SS or the FF Liberty of every cell and macro, its wires are
-extracted as ``flow/final.tcl`` extracts them, and the constraints are read
-with propagated clocks, one mode and one corner in each session.
-``make -f Makefile -f scripts/timing.mk timing-record`` runs the four sessions
-(``func`` and ``shift`` at SS and at FF) and prints the results. The two runs
-of this record used the script of commit f4b4138 and are listed below.
+The figures of sections 3 and 4 were read on the final layout of run S6, the
+whole sign-off run of commit f0fe42d, which passed. The later builds used here
+give a final DEF identical to that of S6 byte for byte. The timer is OpenSTA in
+OpenROAD 26Q2, the timer of the sign-off command. The parasitics are the
+hand-off SPEF (``make handoff``), which is extracted as the sign-off extracts
+and matches, after its header, the ``SS.spef`` of sign-off run S7 on the same
+layout line for line. The kit's rules hold one RC model, so the same SPEF
+serves both corners. Each session reads the SS or the FF Liberty of every cell
+and macro, the DEF and the SPEF, then the constraints of one mode with
+propagated clocks, and then the SPEF again. Recovery, removal and clock gating
+checks are on. ``make timing-record BUILD=...`` runs the sessions and prints
+the results.
+
+The runs of this record are listed below.
 
 .. table:: Runs of this record
 
-   ====== ============================================ ==========================
-   Run    Constraints                                  Layout
-   ====== ============================================ ==========================
-   C1     ``constraints/npml.sdc`` of f0fe42d (S6)     S6, ``final/npml.def``
-   C1-N   ``constraints/npml.sdc`` of a92eb7a          S6, ``final/npml.def``
-   ====== ============================================ ==========================
+   ====== =============================== =============================== ==========================
+   Run    Timer and parasitics            Constraints                     Layout
+   ====== =============================== =============================== ==========================
+   C1     layout tool, own extraction     ``npml.sdc`` of f0fe42d (S6)    S6, ``final/npml.def``
+   C1-N   layout tool, own extraction     ``npml.sdc`` of a92eb7a         S6, ``final/npml.def``
+   C1-S   OpenSTA, hand-off SPEF          ``npml.sdc`` of d75b8b2         identical to S6
+   ====== =============================== =============================== ==========================
 
-The narrowed constraints leave the layout as it was, because the layout mode
-reads them unchanged. ``make layout`` at 2 threads from the constraints of
-04e7e66, whose layout mode equals that of a92eb7a, gave a final DEF identical
-to that of S6, so S6 stands for C1-N as well.
+C1 and C1-N used the script of commit f4b4138. C1-S is the record of commit
+d75b8b2, run with ``TIMING_SESSIONS="func_SS func_FF"`` (section 6). The
+constraints have not changed since a92eb7a. The narrowed constraints leave the
+layout as it was, because the layout mode reads them unchanged. ``make
+layout`` at 2 threads from the constraints of 04e7e66, whose layout mode
+equals that of a92eb7a, gave a final DEF identical to that of S6.
 
-The extraction of the flow gives less setup slack than that of the sign-off
-command on the same layout. The worst ``func`` setup path at SS reads
-+28.9 ps here and +42.3 ps in S6, along the same path, and the worst hold
-path at FF reads +9.9 ps here and +9.3 ps in S6. The flow's own final report
-of S6 gives the same +28.9 ps and +9.9 ps as C1.
+C1-S gives the figures of the sign-off command wherever both exist. They are
+compared below in ps. The S6 figures are those of its sign-off report, and
+the others are the slack and clock items of sign-off run S7 on the same
+layout.
+
+.. table:: Run C1-S against the sign-off command (ps)
+
+   ============================================= ========== ========== ==========
+   Figure                                        C1-N       C1-S       Sign-off
+   ============================================= ========== ========== ==========
+   Setup, ``func`` SS                            +28.9      +42.3      +42.3 (S6)
+   Hold, ``func`` FF                             +9.9       +9.3            +9.3 (S6)
+   Hold, ``func`` SS                             +24.8      +25.1      +25.1 (S7)
+   Output setup, ``func`` SS (``upd_target``)    +161.4     +196.1     +196.1 (S7)
+   Output hold, ``func`` SS (``scan_out[6]``)    --         +120.4     +120.4 (S7)
+   Reset release at the clear pins, SS           +993.8     +993.2     +993.2 (S7)
+   ``pclk`` to ``clk`` bound, ``func`` SS        +145.8     +161.6     +161.6 (S7)
+   ``clk`` mean latency, SS                      209.2      210.2      210.2 (S7)
+   ``clk`` mean latency, FF                      124.9      126.2           126.2 (S7)
+   ``clk`` port registers off the mean, SS       9.0        9.0        9.0 (S6)
+   ============================================= ========== ========== ==========
+
+The earlier runs read 13.4 ps less setup slack on the worst path, because the
+layout tool's extraction finds 8.8% more capacitance than the sign-off's and
+its timer counts output budgets and early delays differently
+(``tools/README.rst``, section 4).
 
 2 Timing exceptions
 ===================
@@ -66,7 +96,7 @@ For a case analysis they are the endpoints behind the held port, counted with
 the case analysis lifted for a moment. For a bound they are the setup
 endpoints that take it, and for a false path the hold endpoints whose check
 it removes, counted with the false path lifted. The sign-off command gave the
-same counts for exceptions 3, 5 and 7 in both runs.
+same counts for exceptions 3, 5 and 7 in C1 and C1-N.
 
 .. table:: Endpoints covered, before (C1) and after (C1-N) the narrowing
 
@@ -85,7 +115,11 @@ same counts for exceptions 3, 5 and 7 in both runs.
 
 Taken together, 8,350 of the 11,144 timed endpoints of ``func`` lay under an
 exception in C1, and 8,347 of 11,140 in C1-N. In ``shift`` the figures are
-8,347 of 11,144 in both runs.
+8,347 of 11,144 in both runs. Run C1-S counted the same endpoints as C1-N for
+every exception in ``func``, and 8,347 under an exception of 11,141 timed.
+OpenSTA thus counts one timed endpoint more than the layout tool's timer, and
+which one was not traced. The ``shift`` counts were not read again in C1-S
+(section 6).
 
 The crossing bounds (3 to 6) cover only crossing paths in both modes. Every
 one of the 2,154 endpoints in ``clk`` is reached from the held request,
@@ -100,16 +134,18 @@ reach the ``pclk`` registers through it, as the constraints state.
 The reset bound (7) covered three endpoints in ``func`` that need no bound.
 With ``test_mode`` held at 0, the inputs ``A2`` of the three bypass cells
 (``u_reset_sync.u_bypass``, ``u_apb.u_preset_sync.u_bypass`` and
-``u_apb.u_core_reset_watch.u_bypass``) pass nothing, and the timer ended the
-reset paths there because the bound named no end. The worst ``func`` path
-of the bound in C1 was one of them (+933.9 ps to
+``u_apb.u_core_reset_watch.u_bypass``) pass nothing, and the layout tool's
+timer ended the reset paths there because the bound named no end. The worst
+``func`` path of the bound in C1 was one of them (+933.9 ps to
 ``u_reset_sync.u_bypass/A2``). In C1-N the ``func`` bound names the clear pins
-of the six synchronizer flip-flops. It then also applies to the falling edge
-at these pins, so the assertion of each reset is bounded as well as its
-release (+964.3 ps at SS, against +993.8 ps for the release). With no bound
-left that names no end, the timer no longer counts the unread inputs
-``apb_paddr[1:0]`` and ``apb_penable`` and the pin
-``u_history.u_ram.u_macro/wclk`` as endpoints, which explains the 11,140.
+of the six synchronizer flip-flops. The layout tool's timer then applied it
+to the falling edge at these pins as well (+964.3 ps at SS). OpenSTA reports
+no falling-edge path at these pins, and adds the recovery time of the clear
+pin to the bound, so in C1-S, as in the sign-off, the worst reset path is the release at
+``u_apb.u_core_reset_watch.stage[0]`` (+993.2 ps at SS). With no bound left
+that names no end, the unread inputs ``apb_paddr[1:0]`` and ``apb_penable``
+and the pin ``u_history.u_ram.u_macro/wclk`` were no longer counted as
+endpoints in C1-N.
 
 In ``shift`` and in the layout mode the reset bound keeps its full extent.
 With the bypass open, ``rst_n`` reaches 2,802 synchronous resets, 121 clock
@@ -121,7 +157,8 @@ An input delay of 4 ns counts into the arrival of a bounded path, so the bound
 and the budget cannot both stand, and dropping the bound would relax the
 interface. The removal checks that the input delay brings also fail at the
 bypassed synchronizer flip-flops (-52.9 ps at SS on
-``u_reset_sync.stage[1]``), which guard nothing in test mode.
+``u_reset_sync.stage[1]``, layout tool's timer), which guard nothing in test
+mode.
 
 The hold false path of the resets (8) removes no timed check in either mode,
 because the resets have no clock and so no hold or removal path starts at
@@ -139,43 +176,44 @@ that the bound reaches (9 and 2,929 in C1, 6 and 2,929 in C1-N).
 3 Worst paths
 =============
 
-The worst slack of each group in run C1-N is given below in ps. Setup is timed
-at SS and hold at SS and FF. Hold in ``shift`` equals hold in ``func`` in
-every group, because the hold checks do not depend on the period. Run C1
-differs only in the ``func`` reset bound (+933.9 ps, section 2).
+The worst slack of each group in ``func`` is given below in ps, from run
+C1-S. Setup is timed at SS and hold at SS and FF.
 
-.. table:: Worst slack of each group, run C1-N (ps)
+.. table:: Worst slack of each group in ``func``, run C1-S (ps)
 
-   ===================== ========== ========== ========= =========
-   Group                 Setup SS   Setup SS   Hold SS   Hold FF
-                         ``func``   ``shift``  both      both
-   ===================== ========== ========== ========= =========
-   reg to reg, clk       +28.9      +9,028.9   +24.8     +9.9
-   reg to reg, pclk      +9,509.6   +9,509.9   +50.7     +20.0
-   samples, decisions    +186.7     +5,736.7   +64.3     +17.6
-   APB inputs            +5,511.6   +5,511.9   +31.7     +10.6
-   scan inputs           +318.5     +5,718.5   +45.3     +12.8
-   update bus            +161.4     +5,661.4   +99.9     +43.6
-   APB outputs, irq      +5,749.4   +5,749.4   +127.7    +54.9
-   scan outputs          +283.8     +5,683.8   +97.7     +40.7
-   into SRAMs            +147.5     +151.5     +99.5     +19.6
-   out of SRAMs          +198.5     +9,198.5   +199.8    +192.8
-   pclk to clk bound     +145.8     +145.8     no path   no path
-   clk to pclk bound     +689.4     +689.4     no path   no path
-   reset bound           +964.3     +530.6     no path   no path
-   recovery, removal     +993.8     +993.8     no path   no path
-   ===================== ========== ========== ========= =========
+   ===================== ========== ========= =========
+   Group                 Setup SS   Hold SS   Hold FF
+   ===================== ========== ========= =========
+   reg to reg, clk       +42.3      +25.1     +9.3
+   reg to reg, pclk      +9,516.1   +49.4     +19.6
+   samples, decisions    +186.9     +59.0     +16.3
+   APB inputs            +5,515.4   +36.6     +10.9
+   scan inputs           +322.3     +41.9     +12.7
+   update bus            +196.1     +123.8    +56.1
+   APB outputs, irq      +5,756.2   +127.6    +57.0
+   scan outputs          +308.9     +120.4    +52.6
+   into SRAMs            +157.3     +98.5     +18.7
+   out of SRAMs          +207.4     +206.0    +196.5
+   pclk to clk bound     +161.6     no path   no path
+   clk to pclk bound     +697.2     no path   no path
+   reset bound           +993.2     no path   no path
+   ===================== ========== ========= =========
 
-The start and end point of each worst ``func`` setup path at SS are given
-below, with the number of cells between them.
+The group of recovery and removal checks outside the bounds is empty in
+OpenSTA. The only clear pins are those of the six synchronizers, and their
+recovery check is timed within the reset bound, whose paths OpenSTA places
+in the ``path delay`` group.
 
-.. table:: Worst ``func`` setup paths at SS, run C1-N
+The start and end point of each worst setup path at SS are given below, with
+the number of cells between them.
+
+.. table:: Worst ``func`` setup paths at SS, run C1-S
 
    ===================== ===== ================================================ ======================================================
    Group                 Cells Start                                            End
    ===================== ===== ================================================ ======================================================
    reg to reg, clk       16    ``lane[1].u_lane.s3_row[54]$_DFF_P_``            ``lane[1].u_lane.s4_sum[16]$_DFF_P_/D``
-   reg to reg, pclk      8     ``u_apb.apb_request$_SDFFE_PP0P_``               ``u_apb.apb_wdata[29]$_SDFFE_PP0P_/D``
+   reg to reg, pclk      9     ``u_apb.apb_request$_SDFFE_PP0P_``               ``u_apb.apb_write$_SDFFE_PP0P_/D``
    samples, decisions    4     ``dec_valid``                                    ``u_history.event_align$_SDFF_PP0_/D``
    APB inputs            10    ``apb_paddr[7]``                                 ``u_apb.apb_write$_SDFFE_PP0P_/D``
    scan inputs           3     ``scan_in[13]``                                  ``lane[2].u_lane.s4_sum[19]$_DFF_P_/SI``
@@ -183,11 +221,10 @@ below, with the number of cells between them.
    APB outputs, irq      3     ``u_apb.u_irq_sync.stage[1]$_SDFF_PP0_``         ``irq``
    scan outputs          4     ``u_east.slot[1].taps[25]$_SDFF_PP0_``           ``scan_out[2]``
    into SRAMs            17    ``u_context.op[0]$_SDFFE_PP0P_``                 ``u_context.g_ram[1].u_ram.u_macro/wd_in[47]``
-   out of SRAMs          7     ``u_context.g_ram[2].u_ram.u_macro/rd_out[30]``  ``u_coef_file.row[11].field[2].value[18]$_SDFF_PP0_/D``
-   pclk to clk bound     14    ``u_apb.apb_address[1]$_SDFFE_PP0P_``            ``u_coef_file.row[1].field[0].value[7]$_SDFF_PP0_/D``
+   out of SRAMs          6     ``u_context.g_ram[2].u_ram.u_macro/rd_out[3]``   ``u_coef_file.row[8].field[1].value[11]$_SDFF_PP0_/D``
+   pclk to clk bound     15    ``u_apb.apb_address[4]$_SDFFE_PP0P_``            ``u_context.g_ram[2].u_ram.u_macro/wd_in[47]``
    clk to pclk bound     4     ``u_regs.apb_slverr$_SDFFE_PP0P_``               ``u_apb.apb_pslverr$_SDFFE_PP0P_/D``
-   reset bound           1     ``rst_n``                                        ``u_reset_sync.stage[0]$_DFF_PN0_/RESETN`` (falling)
-   recovery, removal     1     ``rst_n``                                        ``u_apb.u_core_reset_watch.stage[0]$_DFF_PN0_/RESETN``
+   reset bound           1     ``rst_n``                                        ``u_apb.u_core_reset_watch.stage[0]$_DFF_PN0_/RESETN``
    ===================== ===== ================================================ ======================================================
 
 Register paths inside ``clk`` are limited by logic depth. The worst one runs
@@ -197,30 +234,21 @@ gate, arrives 40 ps after the capture clock behind the stage 4 gate. The
 paths into the SRAMs are also limited by depth, 17 cells from the context
 operation register through the write data selection to ``wd_in``, plus the
 50 ps setup of the typical view. The paths out of the SRAMs are limited by the
-clock-to-output of the context SRAM, 240 ps of the 930 ps arrival with the
+clock-to-output of the context SRAM, 240 ps of the 939 ps arrival with the
 10% derate of the typical view. The sample and decision inputs are limited by
-their port budget. ``dec_valid`` arrives 550 ps after the mean clock arrival,
-and two hold buffers (70 ps) sit between its port buffer and
-``u_history.event_align``. The update bus is limited by its 500 ps output
-budget, with 101 ps of clock-to-output and 177 ps for the inverter, the
-output buffer and the pin load. The ``pclk`` to ``clk`` bound is limited by
-the address decode, 14 cells from ``u_apb.apb_address[1]`` to a coefficient
-register within the 1,000 ps bound. The APB, ``irq`` and ``clk`` to ``pclk``
-paths have more than 0.6 ns to spare, and the reset paths of ``func`` more
-than 0.9 ns.
+their port budget. ``dec_valid`` arrives 550 ps after the clock at its
+reference register, and two hold buffers (69 ps) sit between its port buffer
+and ``u_history.event_align``. The update bus is limited by its 500 ps output
+budget, with 99 ps of clock-to-output and 168 ps for the inverter, the output
+buffer and the pin load. The ``pclk`` to ``clk`` bound is limited by the
+address decode, 15 cells from ``u_apb.apb_address[4]`` through the write data
+selection to the context SRAM, and its 50 ps setup, within the 1,000 ps
+bound. The APB, ``irq`` and ``clk`` to ``pclk`` paths have more than 0.6 ns to
+spare, and the reset paths more than 0.9 ns.
 
-In ``shift`` every path inside a clock has the 10 ns period, so only the
-bounds bind. The worst setup path in ``shift`` is a ``pclk`` to ``clk`` path
-into the context SRAM (+151.5 ps, ``u_apb.apb_address[4]`` to
-``u_context.g_ram[2].u_ram.u_macro/wd_in[47]``), limited by the address
-decode and the SRAM setup within the bound. The worst reset path in ``shift``
-runs 14 cells from ``rst_n`` through the bypass and the reset logic of the
-register block to ``u_regs.apb_rdata[15]/D`` (+530.6 ps).
+The start and end point of each worst hold path at FF are given below.
 
-The start and end point of each worst hold path at FF are given below. They
-are the same in both modes.
-
-.. table:: Worst hold paths at FF, run C1-N
+.. table:: Worst ``func`` hold paths at FF, run C1-S
 
    ===================== ===== ================================================ ======================================================
    Group                 Cells Start                                            End
@@ -228,21 +256,24 @@ are the same in both modes.
    reg to reg, clk       0     ``lane[0].u_lane.s2_ideal[3]$_DFF_P_``           ``u_history.valid_line[198]$_SDFF_PP0_/SI``
    reg to reg, pclk      0     ``u_apb.apb_prdata[25]$_SDFFE_PP0P_``            ``u_apb.apb_prdata[2]$_SDFFE_PP0P_/SI``
    samples, decisions    4     ``smp_data[3]``                                  ``u_history.sample_data[3]$_SDFF_PP0_/D``
-   APB inputs            2     ``apb_paddr[8]``                                 ``u_apb.apb_address[6]$_SDFFE_PP0P_/D``
+   APB inputs            2     ``apb_pwdata[7]``                                ``u_apb.apb_wdata[7]$_SDFFE_PP0P_/D``
    scan inputs           2     ``scan_in[12]``                                  ``lane[1].u_lane.s4_carry[5]$_DFF_P_/SI``
    update bus            3     ``u_east.slot[0].taps[24]$_SDFF_PP0_``           ``upd_tap[24]``
-   APB outputs, irq      3     ``u_apb.apb_prdata[26]$_SDFFE_PP0P_``            ``apb_prdata[26]``
+   APB outputs, irq      3     ``u_apb.apb_prdata[30]$_SDFFE_PP0P_``            ``apb_prdata[30]``
    scan outputs          2     ``lane[0].u_lane.s4_carry[9]$_DFF_P_``           ``scan_out[6]``
    into SRAMs            3     ``u_history.sample_valid$_SDFF_PP0_``            ``u_history.u_ram.u_macro/wen_in``
-   out of SRAMs          1     ``u_history.u_ram.u_macro/rdata_out[3]``         ``u_history.group_samples[3]$_SDFF_PP0_/D``
+   out of SRAMs          1     ``u_history.u_ram.u_macro/rdata_out[35]``        ``u_history.group_samples[3]$_SDFF_PP0_/D``
    ===================== ===== ================================================ ======================================================
 
-Hold is limited by the 10 ps hold margin of the flow's repair. The worst
-path is a scan connection with no cell between the flip-flops, whose capture
-clock arrives 26 ps after its launch clock. The inputs have a minimum delay
-of 0 from the mean clock arrival, so their hold buffers set their slack
-(10.6 ps on ``apb_paddr[8]``). The crossing bounds, the reset bound and the
-removal at the synchronizer clears have no hold path, as section 2 explains.
+Hold is limited by the 10 ps hold margin of the layout's repair, which the
+layout tool's timer judged. OpenSTA reads 0.6 ps less on the worst path
+(+9.3 ps against +9.9 ps in C1-N). That path is a scan connection with no
+cell between the flip-flops, whose capture clock arrives 26 ps after its
+launch clock. The inputs have a minimum delay of 0 from the early clock
+arrival at their reference register, so the port buffer and the logic ahead
+of the first register set their slack (+10.9 ps on ``apb_pwdata[7]``, through
+its port buffer and one ``AO32x1`` gate). The crossing bounds and the reset
+bound have no hold path, as section 2 explains.
 
 4 Clock latency
 ===============
@@ -251,38 +282,38 @@ Latency is the arrival of the rising clock edge at a clock pin, midway
 between its early and late arrival. Registers are all edge-triggered
 flip-flops without the SRAMs. Port registers are the flip-flops whose data
 input is reached from an input port with a budget, or whose output reaches
-such an output port (319 on ``clk`` and 80 on ``pclk``). The figures of runs
-C1 and C1-N are the same in both modes and are given below in ps.
+such an output port (319 on ``clk`` and 80 on ``pclk``). The figures of run
+C1-S in ``func`` are given below in ps.
 
-.. table:: Clock latency (ps)
+.. table:: Clock latency in ``func``, run C1-S (ps)
 
    ====== ================= ===== ======= ======= ======= ======= ======= =======
    Clock  Sinks             Count SS mean SS min  SS max  FF mean FF min  FF max
    ====== ================= ===== ======= ======= ======= ======= ======= =======
-   clk    registers         5,042 209.2   196.6   243.4   124.9   115.1   143.8
-   clk    SRAM clock pins   6     254.5   230.0   269.4   151.9   137.4   161.4
-   clk    port registers    319   212.7   200.1   217.4   129.0   117.5   132.6
-   pclk   registers         97    72.7    71.9    73.4    42.1    41.4    42.5
-   pclk   port registers    80    72.7    71.9    73.4    42.1    41.4    42.5
+   clk    registers         5,042 210.2   198.2   244.3   126.2   116.1   145.1
+   clk    SRAM clock pins   6     256.5   231.9   271.8   154.0   139.3   164.0
+   clk    port registers    319   213.9   201.5   219.1   130.4   118.6   133.6
+   pclk   registers         97    73.4    72.6    74.1    42.4    41.7    42.8
+   pclk   port registers    80    73.4    72.6    74.1    42.4    41.7    42.8
    ====== ================= ===== ======= ======= ======= ======= ======= =======
 
 The skew at the port registers is given below, as the spread between the
 earliest and the latest and as the largest distance from the mean arrival of
 all registers of the clock.
 
-.. table:: Skew at the port registers (ps)
+.. table:: Skew at the port registers in ``func``, run C1-S (ps)
 
    ====== ========== =========== ========== ===========
    Clock  SS spread  SS off mean FF spread  FF off mean
    ====== ========== =========== ========== ===========
-   clk    17.3       9.0         15.1       7.6
-   pclk   1.5        0.9         1.1        0.7
+   clk    17.6       9.0         15.0       7.5
+   pclk   1.4        0.8         1.1        0.7
    ====== ========== =========== ========== ===========
 
 The SRAM clock pins hang on the register tree and arrive later than the
-registers, by 45.3 ps at SS and 26.9 ps at FF on average. No SRAM is clocked
-by ``pclk``. The sign-off command gave 9.0 ps for the ``clk`` port registers
-at SS in S6, against its limit of 50 ps.
+registers, by 46.3 ps at SS and 27.8 ps at FF on average. No SRAM is
+clocked by ``pclk``. The sign-off command gave 9.0 ps for the ``clk`` port
+registers at SS in S6, against its limit of 50 ps.
 
 5 Sign-off checks of the narrowed constraints
 =============================================
@@ -307,12 +338,26 @@ constraints (``slack``, ``electrical``).
 
 The narrowed constraints move two recorded figures, the timed endpoints by 3
 and the excepted endpoints by 6, which is inside the 2% that the ``record``
-check allows. A whole sign-off run on them, with ``--record``, has
-not been made, so ``record`` was not run against them.
+check allows. The whole sign-off run S7 on them recorded 22,242 timed and
+14,630 excepted endpoints.
 
 6 Not checked
 =============
 
+* ``shift`` is not in run C1-S. In ``shift`` the scan enable of the clock
+  gates is held at 1, and OpenSTA then passes no rising edge through them, so
+  the registers behind the gates get no clock and their paths go untimed
+  without a message. The record's ``shift`` session now stops on this, and on
+  the C1-S layout it reported ``no rising clock edge reaches 4515 of 5139
+  register clock pins in mode shift``. ``make timing-record`` with its
+  default sessions therefore fails, and stays listed here as a miss. Before
+  the stop was added, the ``shift`` session at SS read +179.7 ps on the
+  ``pclk`` to ``clk`` bound and +46.4 ps of hold inside ``clk``, against
+  +161.6 ps and +25.1 ps from the sign-off command, which times the gated
+  registers (run S7). The ``shift`` figures of S7 stand in for the record's:
+  setup +161.6 ps at SS on the same ``pclk`` to ``clk`` path as in ``func``,
+  and hold +25.1 ps at SS and +9.3 ps at FF on the same paths as in
+  ``func``.
 * Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is no timing mode of
   its own. Its reset paths are timed in ``shift`` only, because the kit's scan
   flip-flops keep the data input timed when the scan enable is held.
@@ -321,7 +366,8 @@ not been made, so ``record`` was not run against them.
   bound is their only setup check and their hold is not timed. The sign-off
   command's constraint audit lists them as unclocked endpoints, in S6 as
   well, and its ``constrained`` check passes.
+* The SPEF leaves 19 drivers without parasitics, because their nets have no
+  wire: the unread inputs ``apb_paddr[1:0]`` and ``apb_penable`` and the
+  unused read data ``rd_out[63:48]`` of ``u_context.g_ram[3]``.
 * The SRAM views are typical only, so every SRAM path above is an estimate
   (the Danderyd-NPML Specification, section 11.7).
-* The figures of sections 3 and 4 come from the flow's extraction, not from
-  that of the sign-off command (section 1).
