@@ -32,12 +32,13 @@ Run         Inputs                                           Figures taken from 
 ==========  ===============================================  ==========================================
 S6          commit f0fe42d                                   outline, pins, supply straps, scan chains,
                                                              power and IR drop of the sign-off
-C1, C1-N    S6 layout, constraints of f0fe42d and a92eb7a    clock insertion delay and skew
+C1-S        S6 layout, record script and constraints of      clock insertion delay and skew
+            d75b8b2, hand-off SPEF
 C4          S6 layout, hand-off step of 7065b30              hand-off views, reference registers,
                                                              hand-off IR and Vt reports
 ==========  ===============================================  ==========================================
 
-C1 and C1-N are described in the record C1: timing exceptions, worst paths and
+C1-S is described in the record C1: timing exceptions, worst paths and
 clock latency (``runs/c1_timing_closure.rst``), and C4 in the record C4:
 hand-off views read as a top reads them (``runs/c4_views.rst``). The hand-off
 step has not changed since commit 7065b30, so the C4 views are those that
@@ -269,17 +270,18 @@ Each clock pin drives one buffer, which feeds a tree inside the block
 of the rising edge at a clock pin, midway between its early and late arrival.
 Registers are the edge-triggered flip-flops, and port registers are those
 whose data input is reached from an input port with a budget or whose output
-reaches such an output port. The insertion delays of runs C1 and C1-N on the
-S6 layout are given below in ps (C1, section 4).
+reaches such an output port. The insertion delays of run C1-S on the S6
+layout, read by the sign-off's timer on the hand-off SPEF in ``func``, are
+given below in ps (``runs/c1_timing_closure.rst``, section 4).
 
 ========  ================  =====  =======  ======  ======  =======  ======  ======
 Clock     Sinks             Count  SS mean  SS min  SS max  FF mean  FF min  FF max
 ========  ================  =====  =======  ======  ======  =======  ======  ======
-``clk``   registers         5,042  209.2    196.6   243.4   124.9    115.1   143.8
-``clk``   SRAM clock pins   6      254.5    230.0   269.4   151.9    137.4   161.4
-``clk``   port registers    319    212.7    200.1   217.4   129.0    117.5   132.6
-``pclk``  registers         97     72.7     71.9    73.4    42.1     41.4    42.5
-``pclk``  port registers    80     72.7     71.9    73.4    42.1     41.4    42.5
+``clk``   registers         5,042  210.2    198.2   244.3   126.2    116.1   145.1
+``clk``   SRAM clock pins   6      256.5    231.9   271.8   154.0    139.3   164.0
+``clk``   port registers    319    213.9    201.5   219.1   130.4    118.6   133.6
+``pclk``  registers         97     73.4     72.6    74.1    42.4     41.7    42.8
+``pclk``  port registers    80     73.4     72.6    74.1    42.4     41.7    42.8
 ========  ================  =====  =======  ======  ======  =======  ======  ======
 
 The skew at the port registers in the same runs is given below in ps, as the
@@ -289,14 +291,14 @@ the mean arrival of all registers of the clock.
 ========  =========  ===========  =========  ===========
 Clock     SS spread  SS off mean  FF spread  FF off mean
 ========  =========  ===========  =========  ===========
-``clk``   17.3       9.0          15.1       7.6
-``pclk``  1.5        0.9          1.1        0.7
+``clk``   17.6       9.0          15.0       7.5
+``pclk``  1.4        0.8          1.1        0.7
 ========  =========  ===========  =========  ===========
 
-The SRAM clock pins hang on the ``clk`` register tree and arrive 45.3 ps (SS)
-and 26.9 ps (FF) after the registers on average. No SRAM is clocked by
-``pclk``. Note that C1 reads the layout with the flow's extraction, not with
-the sign-off's. The clocks check of sign-off run S6 holds the ``clk`` port
+The SRAM clock pins hang on the ``clk`` register tree and arrive 46.3 ps (SS)
+and 27.8 ps (FF) after the registers on average. No SRAM is clocked by
+``pclk``. The insertion delay is the same in ``shift``, where the sign-off's
+clocks check gives the same mean arrivals. The clocks check of sign-off run S6 holds the ``clk`` port
 registers within 5% of the period of the mean (50 ps) and gave 9.0 ps at SS,
 and the flow aims at 30 ps. The same run gave a clock skew of 46.0 ps and a
 clock slew of at most 33.1 ps at the register pins at TT.
