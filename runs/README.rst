@@ -34,6 +34,10 @@ with macros.
    L7      025efd0   routed (4)    +42.3     0       +9.3      0          0     10,475     52,400
    S4      bdae426   sign-off PASS +42.3     0       +9.3      --         0     10,475     52,400
    S5      dec7658   make signoff  +42.3     0       +9.3      --         0     10,475     52,400
+   S6      f0fe42d   sign-off PASS +42.3     0       +9.3      --         0     10,475     52,400
+   S7      f4b4138   sign-off PASS +42.3     0       +9.3      --         0     10,475     52,400
+   S8      f0efd53   release (5)   +42.3     0       +9.3      --         0     10,475     52,400
+   S9      9a57cd7   release PASS  +42.3     0       +9.3      --         0     10,475     52,400
    ======= ========= ============= ========= ======= ========= ========== ===== ========== ========
 
 (1) Before hold repair, ideal clocks. (2) Three global-route cell edges over
@@ -41,7 +45,9 @@ their reduced capacity, each with free tracks. (3) Timing, layout and clock
 checks of the sign-off command only. (4) All sign-off checks but the function
 checks, power and IR; figures of the sign-off command. L4 is its second
 layout, after the reset buffer fix (the first failed ``electrical``); L5, on
-5b040ce, failed ``crossings`` and was not timed to the end.
+5b040ce, failed ``crossings`` and was not timed to the end. (5) ``make
+signoff SIGNOFF_FLAGS=--release`` in a clean clone; failed ``record`` only,
+on a commit that held the figures of S6.
 
 2 Records
 =========
@@ -67,6 +73,8 @@ layout, after the reset buffer fix (the first failed ``electrical``); L5, on
 * ``c3_mutant_proofs.rst``: the equivalence proof of the context mutant 95
   from the reset state, its failing mutant and covers, and the comparison
   that shows lane mutant 91 differing only through ``scan_en`` (C3).
+* ``s6_release.rst``: the whole sign-off runs on the outline goal, the
+  record of the narrowed constraints and release 1.0 (S6 to S9).
 * ``c4_views.rst``: the hand-off views of the S6 layout timed in a top of
   two channels against flat timing, their fixes, the abstract for a top
   router, the IR report from the workload and the Vt mix by area (C4).
