@@ -43,7 +43,7 @@ The table gives the specification's targets against the release run S9 on
 | Decision to updated coefficient at the east port | at most 12 cycles | 10 cycles | met |
 | Adaptation rate | 4 GS/s | 4.0 GS/s | met |
 | Port budgets (samples 400 ps, decisions 550 ps, update bus 500 ps, APB 4 ns) | as stated | sdc check 23 of 23 | met |
-| Port registers from the mean clock arrival (sign-off clocks check) | at most 50 ps | 9.0 ps at SS, 7.5 ps at FF | met |
+| Port registers from the mean clock arrival (sign-off clocks check) | at most 50 ps | 9.0 ps | met |
 | Modes | func and shift | both timed, SS/TT/FF | met |
 | Full scan, clock gating | every flop | 5,133 scan flops on 16 chains | met |
 | Outline | 162.108 x 115.830 um, aspect 1.4, 54% start | 18,777 um², goal passed, 57.9% final | met |
