@@ -12,6 +12,7 @@ include scripts/formal.mk
 include flow/views.mk
 include scripts/integration.mk
 include scripts/timing.mk
+include eco/eco1.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
