@@ -11,6 +11,7 @@ KIT_CELLS     = $(addprefix $(KIT_MODELS)/asap7sc7p5t_,AO_RVT_TT_201020.v OA_RVT
                     INVBUF_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
 SRAM_MODELS   = rtl/macros/fakeram_256x64.v rtl/macros/fakeregfile_128x64.v
 CHECK_DEF    ?= $(BUILD)/placed.def
+TESTS        ?= tests
 
 # Checks judge the files as they are and build nothing. One that lacks an
 # input fails.
@@ -32,7 +33,7 @@ checks: check-fourstate check-reset-edge check-scan check-utilization check-vt \
 
 FOURSTATE_DIR    = $(CHECKS)/fourstate
 FOURSTATE_RTL   ?= $(RTL) $(SRAM_MODELS)
-FOURSTATE_FILES  = tests/fourstate_tb.sv $(FOURSTATE_RTL) $(KIT_CELLS)
+FOURSTATE_FILES  = $(TESTS)/fourstate_tb.sv $(FOURSTATE_RTL) $(KIT_CELLS)
 FOURSTATE_SEEDS ?= 1 2 3
 
 # An unknown clock gate enable clocks its registers in four states, which
@@ -55,7 +56,7 @@ check-fourstate:
 
 RESET_EDGE_DIR    = $(CHECKS)/reset_edge
 RESET_EDGE_RTL   ?= $(RTL) $(SRAM_MODELS)
-RESET_EDGE_FILES  = tests/reset_edge_tb.sv $(RESET_EDGE_RTL) $(KIT_CELLS)
+RESET_EDGE_FILES  = $(TESTS)/reset_edge_tb.sv $(RESET_EDGE_RTL) $(KIT_CELLS)
 
 # A simulation cannot show a metastable flop, but it shows a synchronized reset
 # that changes between clock edges, which is where one would come from.
@@ -80,22 +81,23 @@ check-reset-edge:
 
 BENCH_RTL        ?= $(RTL) $(SRAM_MODELS)
 BENCH_MODEL      ?= model/npml_model.sv
-BENCH_FILES       = $(BENCH_RTL) $(KIT_CELLS) $(BENCH_MODEL) tb/npml_tb.sv
+BENCH_TB         ?= tb/npml_tb.sv
+BENCH_FILES       = $(BENCH_RTL) $(KIT_CELLS) $(BENCH_MODEL) $(BENCH_TB)
 CONDITIONS8_DIR   = $(CHECKS)/conditions8
-CONDITIONS8_FILES = $(BENCH_FILES) tests/conditions8_tb.sv
+CONDITIONS8_FILES = $(BENCH_FILES) $(TESTS)/conditions8_tb.sv
 
 # Every bench run of design.json, with the period of the first clock added as
 # the sign-off adds it. The busy run is left out, because at eight conditions a
 # command ends before the accesses that the run sends to meet it.
 define bench_runs
-python3 -c 'import json, sys; design = json.load(open("design.json")); \
+python3 -c 'import json, sys; design = json.load(open("$(DESIGN)")); \
 period = design["clocks"][0]["period_ns"]; runs = design["bench"]["plusargs"]; \
 sys.exit("no bench runs") if not runs else None; \
 [print(run + " +period_ns=" + str(period)) for run in runs if not run.startswith("+test=busy")]'
 endef
 
 check-conditions8:
-	$(call need_files,$(CONDITIONS8_FILES) design.json,conditions 8)
+	$(call need_files,$(CONDITIONS8_FILES) $(DESIGN),conditions 8)
 	@rm -rf $(CONDITIONS8_DIR) && mkdir -p $(CONDITIONS8_DIR)
 	@$(bench_runs) > $(CONDITIONS8_DIR)/runs.txt || { echo "FAIL: conditions 8, bench runs unreadable"; exit 1; }
 	@echo "conditions 8: skipped +test=busy, a command of eight rows ends before its accesses"
@@ -122,7 +124,7 @@ check-conditions8:
 # ----------------------------------------------------------------------------
 
 COUNTER_WRAP_DIR   = $(CHECKS)/counter_wrap
-COUNTER_WRAP_FILES = tests/counter_wrap_tb.sv $(BENCH_RTL) $(KIT_CELLS) $(BENCH_MODEL)
+COUNTER_WRAP_FILES = $(TESTS)/counter_wrap_tb.sv $(BENCH_RTL) $(KIT_CELLS) $(BENCH_MODEL)
 
 check-counter-wrap:
 	$(call need_files,$(COUNTER_WRAP_FILES),counter wrap)
@@ -183,7 +185,7 @@ check-scan:
 	@flops=$$(grep -cE '^ *SDFH[A-Za-z0-9]*_ASAP7_75t_R ' $(SCAN_DIR)/netlist.v); \
 	chains=$$(awk '$$1 == "chain" { printf "+length%s=%s ", $$2, $$4; if ($$3 == "pclk") printf "+pclk%s=1 ", $$2 }' \
 	    $(SCAN_CHAINS)); \
-	$(CHECK_PINNED) $(call simulate_cells,scan_tb,tests/scan_tb.sv $(SCAN_DIR)/netlist.v $(KIT_CELLS) $(SRAM_MODELS)) \
+	$(CHECK_PINNED) $(call simulate_cells,scan_tb,$(TESTS)/scan_tb.sv $(SCAN_DIR)/netlist.v $(KIT_CELLS) $(SRAM_MODELS)) \
 	    +flops=$$flops $$chains > $(SCAN_DIR)/scan.log 2>&1; \
 	status=$$?; \
 	grep '^scan:' $(SCAN_DIR)/scan.log | sort -k3,3n; \

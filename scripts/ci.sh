@@ -37,6 +37,13 @@ step() {
   echo $? > build/ci/function.status ) &
 function_job=$!
 
+# The same checks of the 1.1 ECO, on its patched copy of the sources
+( make eco1-src > build/ci/function-eco1.log 2>&1 &&
+  signoff run signoff/npml_eco1.toml -j 6 --only lock,design,bench,coverage,mutants \
+      --out build/signoff/ci-function-eco1 >> build/ci/function-eco1.log 2>&1
+  echo $? > build/ci/function-eco1.status ) &
+function_eco1_job=$!
+
 # ----------------------------------------------------------------------------
 # Flow through placement, floorplan targets, equivalence
 # ----------------------------------------------------------------------------
@@ -65,19 +72,21 @@ step mutant-proofs    make check-mutant-proofs check-mutant-91-scan
 # Function checks, collected
 # ----------------------------------------------------------------------------
 
-wait $function_job
-start=$SECONDS
-if [ "$(cat build/ci/function.status 2>/dev/null)" = 0 ] \
-   && grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' build/ci/function.log; then
-    passed=$((passed + 1))
-    echo "PASS  function"
-else
-    failed=$((failed + 1))
-    failures="$failures function"
-    echo "FAIL  function, last lines of build/ci/function.log:"
-    tail -25 build/ci/function.log | sed 's/^/      /'
-fi
-grep '^\(PASS\|FAIL\|OPEN\|SIGNOFF\)\|^ *fail' build/ci/function.log | sed 's/^/      /'
+wait $function_job $function_eco1_job
+for name in function function-eco1; do
+    log=build/ci/$name.log
+    if [ "$(cat build/ci/$name.status 2>/dev/null)" = 0 ] \
+       && grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' $log; then
+        passed=$((passed + 1))
+        echo "PASS  $name"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL  $name, last lines of $log:"
+        tail -25 $log | sed 's/^/      /'
+    fi
+    grep '^\(PASS\|FAIL\|OPEN\|SIGNOFF\)\|^ *fail' $log | sed 's/^/      /'
+done
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]
