@@ -1,63 +1,75 @@
 --- a/rtl/npml.v
 +++ b/rtl/npml.v
-@@ -50,6 +50,7 @@
+@@ -50,6 +50,9 @@
  
      wire                    reset;
      wire                    request_ready;
-+    wire                    request_echo;
++    wire                    core_down;
++    wire                    core_down_ack;
++    wire                    core_held;
  
      wire                    group_valid;
      wire [3:0]              group_bits;
-@@ -146,12 +147,8 @@
+@@ -146,16 +149,17 @@
      // Reset, APB and control
      // ------------------------------------------------------------------------
  
 -    // The core reset outlasts the APB side's watch of rst_n, so that a
 -    // request raised before the watch shows a short pulse is dropped before
 -    // the core can take it.
++    // The core reset is held until the APB slave has acknowledged it
      npml_reset_sync #(
--        .STAGES     (2),
+         .STAGES     (2),
 -        .STRETCH    (63)
-+        .STAGES     (2)
++        .HANDSHAKE  (1)
      ) u_reset_sync (
          .clk        (clk),
          .reset_n_in (rst_n),
-@@ -183,7 +180,8 @@
+         .test_mode  (test_mode),
++        .down_ack   (core_down_ack),
++        .down       (core_down),
++        .held       (core_held),
+         .reset      (reset)
+     );
+ 
+@@ -183,7 +187,9 @@
          .apb_rdata        (apb_rdata),
          .apb_slverr       (apb_slverr),
          .irq_level        (irq_level),
 -        .core_ready       (request_ready)
 +        .core_ready       (request_ready),
-+        .request_echo     (request_echo)
++        .core_down        (core_down),
++        .core_down_ack    (core_down_ack)
      );
  
      npml_regs #(
-@@ -201,6 +199,7 @@
-         .apb_slverr           (apb_slverr),
-         .irq_level            (irq_level),
-         .request_ready        (request_ready),
-+        .request_echo         (request_echo),
-         .cfg_adapt_en         (cfg_adapt_en),
-         .cfg_tap_en           (cfg_tap_en),
-         .cfg_bias_en          (cfg_bias_en),
+@@ -191,6 +197,7 @@
+     ) u_regs (
+         .clk                  (clk),
+         .reset                (reset),
++        .reset_held           (core_held),
+         .scan_en              (scan_en),
+         .apb_request          (apb_request),
+         .apb_address          (apb_address),
 --- a/rtl/npml_apb.v
 +++ b/rtl/npml_apb.v
-@@ -32,7 +32,8 @@
+@@ -32,7 +32,9 @@
      input  wire [31:0] apb_rdata,
      input  wire        apb_slverr,
      input  wire        irq_level,
 -    input  wire        core_ready
 +    input  wire        core_ready,
-+    input  wire        request_echo
++    input  wire        core_down,
++    output reg         core_down_ack
  );
  
      localparam [31:0] ID_VALUE = {16'h4E50, 8'h01, CONDITIONS[7:0]};
-@@ -40,10 +41,10 @@
+@@ -40,10 +42,10 @@
      wire preset;
      wire core_in_reset;
      wire core_ready_seen;
 -    reg  watch_delay;
-+    wire echo_seen;
++    wire core_down_seen;
      wire ack_seen;
      wire id_access;
 -    reg  [1:0] ack_delay;
@@ -65,7 +77,23 @@
  
      // ------------------------------------------------------------------------
      // Resets and synchronizers
-@@ -68,10 +69,9 @@
+@@ -55,6 +57,9 @@
+         .clk        (pclk),
+         .reset_n_in (presetn),
+         .test_mode  (test_mode),
++        .down_ack   (1'b0),
++        .down       (),
++        .held       (),
+         .reset      (preset)
+     );
+ 
+@@ -65,13 +70,13 @@
+         .clk        (pclk),
+         .reset_n_in (rst_n),
+         .test_mode  (test_mode),
++        .down_ack   (1'b0),
++        .down       (),
++        .held       (),
          .reset      (core_in_reset)
      );
  
@@ -73,13 +101,11 @@
 -    // Until then a transfer waits, because the core would ignore its request.
 -    // The watch is also held one edge, so that the ready flag of a core that
 -    // is still in reset has arrived when the watch falls.
-+    // The core reports when it has seen the request low after its reset. It
-+    // stays low after a core reset for as long as the request stays high, so
-+    // a request raised on a stale ready flag always sees it fall.
++    // The core reports when it has seen the request low after its reset
      npml_sync #(
          .STAGES      (3),
          .RESET_VALUE (1'b0)
-@@ -82,11 +82,19 @@
+@@ -82,17 +87,25 @@
          .q     (core_ready_seen)
      );
  
@@ -87,66 +113,80 @@
 -    always @(posedge pclk) begin
 -        watch_delay <= core_in_reset;
 -    end
-+    // The core's view of the request comes back. It has no pclk reset,
-+    // because a request open at that reset is finished against it.
++    // The core holds its reset until this slave acknowledges it. The down
++    // and acknowledge synchronizers have no pclk reset, because a request
++    // open at that reset is finished against what they show.
 +    npml_sync #(
 +        .STAGES      (3),
-+        .RESET_VALUE (1'b1)
-+    ) u_echo_sync (
++        .RESET_VALUE (1'b0)
++    ) u_down_sync (
 +        .clk   (pclk),
 +        .reset (1'b0),
-+        .d     (request_echo),
-+        .q     (echo_seen)
++        .d     (core_down),
++        .q     (core_down_seen)
 +    );
  
-+    // Resets high so that no request is raised before the real acknowledge has been seen low
      npml_sync #(
          .STAGES      (3),
-         .RESET_VALUE (1'b1)
-@@ -108,31 +116,25 @@
+-        .RESET_VALUE (1'b1)
++        .RESET_VALUE (1'b0)
+     ) u_ack_sync (
+         .clk   (pclk),
+-        .reset (preset),
++        .reset (1'b0),
+         .d     (apb_ack),
+         .q     (ack_seen)
+     );
+@@ -107,18 +120,11 @@
+         .q     (irq)
      );
  
-     // ------------------------------------------------------------------------
+-    // ------------------------------------------------------------------------
 -    // Completion delay
-+    // Transfer control
-     // ------------------------------------------------------------------------
- 
+-    // ------------------------------------------------------------------------
+-
 -    // The core reset watch reports two pclk edges late, so a transfer ends two
 -    // edges after its acknowledge is seen. A core reset that came before the
 -    // acknowledge then still ends the transfer in error.
-+    assign id_access = (apb_paddr[11:2] == 10'd0);
-+
-+    // A request falls only once its echo is seen high, so that the core
-+    // never holds part of a pulse when the next request rises. A request
-+    // open at a pclk reset is finished that way without a response.
++    // Acknowledged once no request is up and the ready flag is seen low, so
++    // that a ready flag seen high later comes from after the release. The
++    // watch holds it low, which also sets it after power-up.
      always @(posedge pclk) begin
-         if (preset)
+-        if (preset)
 -            ack_delay <= 2'b00;
 -        else
 -            ack_delay <= {ack_delay[0], ack_seen & apb_request};
++        core_down_ack <= !core_in_reset & core_down_seen & !core_ready_seen & !apb_request;
+     end
+ 
+     // ------------------------------------------------------------------------
+@@ -127,12 +133,21 @@
+ 
+     assign id_access = (apb_paddr[11:2] == 10'd0);
+ 
++    // A request falls only on an acknowledge, or once the core is or will
++    // be held in its reset until this slave acknowledges, so the core never
++    // takes part of one after its reset. A request open at a pclk reset is
++    // finished that way without a response.
++    always @(posedge pclk) begin
++        if (preset)
 +            abandoned <= 1'b1;
 +        else if (!apb_request)
 +            abandoned <= 1'b0;
-     end
- 
--    // ------------------------------------------------------------------------
--    // Transfer control
--    // ------------------------------------------------------------------------
--
--    assign id_access = (apb_paddr[11:2] == 10'd0);
--
++    end
++
      always @(posedge pclk) begin
          if (preset) begin
 -            apb_request <= 1'b0;
 -            apb_address <= 10'd0;
 -            apb_write   <= 1'b0;
 -            apb_wdata   <= 32'd0;
-+            if (echo_seen)
++            if (ack_seen || core_in_reset || core_down_seen)
 +                apb_request <= 1'b0;
              apb_prdata  <= 32'd0;
              apb_pready  <= 1'b0;
              apb_pslverr <= 1'b0;
-@@ -140,16 +142,19 @@
+@@ -140,16 +155,19 @@
              apb_pready  <= 1'b0;
              apb_pslverr <= 1'b0;
          end else if (apb_request) begin
@@ -157,14 +197,14 @@
 -                apb_pslverr <= 1'b1;
 -            end else if (ack_delay[1]) begin
 +            if (abandoned) begin
-+                if (echo_seen)
++                if (ack_seen || core_in_reset || core_down_seen)
 +                    apb_request <= 1'b0;
 +            end else if (ack_seen) begin
                  apb_request <= 1'b0;
                  apb_prdata  <= apb_rdata;
                  apb_pready  <= 1'b1;
                  apb_pslverr <= apb_slverr;
-+            end else if (echo_seen && !core_ready_seen) begin
++            end else if (core_in_reset || core_down_seen) begin
 +                apb_request <= 1'b0;
 +                apb_prdata  <= 32'd0;
 +                apb_pready  <= 1'b1;
@@ -172,26 +212,26 @@
              end
          end else if (apb_psel) begin
              if (id_access) begin
-@@ -160,7 +165,7 @@
+@@ -160,7 +178,7 @@
                  apb_prdata  <= 32'd0;
                  apb_pready  <= 1'b1;
                  apb_pslverr <= 1'b1;
 -            end else if (!ack_seen && core_ready_seen && !watch_delay) begin
-+            end else if (!ack_seen && !echo_seen && core_ready_seen) begin
++            end else if (!ack_seen && !core_down_seen && core_ready_seen) begin
                  apb_request <= 1'b1;
                  apb_address <= apb_paddr[11:2];
                  apb_write   <= apb_pwrite;
 --- a/rtl/npml_regs.v
 +++ b/rtl/npml_regs.v
-@@ -19,6 +19,7 @@
-     output reg          apb_slverr,
-     output reg          irq_level,
-     output wire         request_ready,
-+    output wire         request_echo,
+@@ -8,6 +8,7 @@
+ ) (
+     input  wire         clk,
+     input  wire         reset,
++    input  wire         reset_held,
+     input  wire         scan_en,
  
-     output reg          cfg_adapt_en,
-     output reg          cfg_tap_en,
-@@ -112,9 +113,10 @@
+     input  wire         apb_request,
+@@ -112,7 +113,7 @@
          .q     (request_seen)
      );
  
@@ -199,18 +239,25 @@
 +    assign access = !reset & request_seen & request_low_seen & !apb_ack & !ack_pending;
  
      assign request_ready = request_low_seen;
-+    assign request_echo  = request_seen;
  
+@@ -443,29 +444,36 @@
+     // Response
      // ------------------------------------------------------------------------
-     // Address decode and write checks
-@@ -449,23 +451,28 @@
+ 
+-    // A clearing status write acknowledges one cycle late, after the level has fallen
++    // A clearing status write acknowledges one cycle late, after the level has
++    // fallen. The ready flag waits for the release of a held reset, which in
++    // test mode does not reset the logic.
+     always @(posedge clk) begin
+         if (reset) begin
              request_low_seen <= 1'b0;
              ack_pending      <= 1'b0;
              apb_ack          <= 1'b0;
 -            apb_rdata        <= 32'd0;
 -            apb_slverr       <= 1'b0;
          end else begin
-             if (!request_seen)
+-            if (!request_seen)
++            if (!request_seen && !reset_held)
                  request_low_seen <= 1'b1;
  
              ack_pending <= status_write;
@@ -241,3 +288,88 @@
          end
      end
  
+--- a/rtl/npml_reset_sync.v
++++ b/rtl/npml_reset_sync.v
+@@ -4,12 +4,18 @@
+ // ============================================================================
+ 
+ module npml_reset_sync #(
+-    parameter STAGES  = 2,
+-    parameter STRETCH = 0
++    parameter STAGES    = 2,
++    parameter STRETCH   = 0,
++    parameter HANDSHAKE = 0
+ ) (
+     input  wire clk,
+     input  wire reset_n_in,
+     input  wire test_mode,
++    /* verilator lint_off UNUSEDSIGNAL */
++    input  wire down_ack,
++    /* verilator lint_on UNUSEDSIGNAL */
++    output wire down,
++    output wire held,
+     output wire reset
+ );
+ 
+@@ -52,11 +58,60 @@
+         end
+     endgenerate
+ 
++    // HANDSHAKE holds the reset after the port releases until another domain
++    // has acknowledged it. down is a four-phase request to that domain: it
++    // rises once the port has released and the acknowledge is seen low, and
++    // falls with the release, which needs the acknowledge seen high. It is
++    // low while the port holds the reset, so an acknowledge left over from
++    // an earlier reset never releases this one, and no state stays unknown
++    // after power-up.
++    wire holding;
++
++    generate
++        if (HANDSHAKE > 0) begin : g_handshake
++            wire down_ack_seen;
++            wire release_now;
++            reg  reset_held;
++            reg  down_request;
++
++            npml_sync #(
++                .STAGES      (3),
++                .RESET_VALUE (1'b0)
++            ) u_ack_sync (
++                .clk   (clk),
++                .reset (1'b0),
++                .d     (down_ack),
++                .q     (down_ack_seen)
++            );
++
++            assign release_now = reset_held & down_request & down_ack_seen & !hold[1];
++
++            always @(posedge clk) begin
++                reset_held <= hold[1] | (reset_held & !release_now);
++
++                if (hold[1])
++                    down_request <= 1'b0;
++                else if (down_request)
++                    down_request <= !release_now;
++                else
++                    down_request <= reset_held & !down_ack_seen;
++            end
++
++            assign holding = reset_held;
++            assign down    = down_request;
++        end else begin : g_no_handshake
++            assign holding = 1'b0;
++            assign down    = 1'b0;
++        end
++    endgenerate
++
++    assign held = holding;
++
+     wire stage_reset;
+     wire port_reset;
+     wire test_mode_n;
+ 
+-    assign stage_reset = hold[1] | stretching;
++    assign stage_reset = hold[1] | stretching | holding;
+ 
+     // Test mode takes the reset from the port. The bypass is built from kit
+     // cells because synthesis maps a plain mux here with a consensus term that
