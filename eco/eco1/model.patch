@@ -1,14 +1,14 @@
 --- a/model/npml_model.sv
 +++ b/model/npml_model.sv
-@@ -162,18 +162,28 @@
+@@ -162,18 +162,26 @@
    wire apb_reset = test_mode ? !presetn : apb_reset_hold[1];
    wire core_down = test_mode ? !rst_n   : core_watch_hold[1];
  
 -  // The clk reset is stretched beyond the watch, so a short pulse ends after the slave has seen it
 -  localparam logic [5:0] RESET_STRETCH = 6'd63;
 +  // The clk reset is held after the port releases until the slave has acknowledged it. The
-+  // down request rises once the port has released and the acknowledge is seen low, and falls
-+  // with the release, which needs the acknowledge seen high.
++  // down request rises while the reset is held and the acknowledge is seen low, and falls with
++  // the release, which needs the acknowledge seen high and the port released.
 +  logic       core_down_ack;
 +  logic [2:0] down_ack_sync;
 +  logic       core_held;
@@ -18,15 +18,14 @@
 +  wire core_release = core_held && core_down_request && down_ack_sync[2] && !core_reset_hold[1];
  
 -  always @(posedge clk)
-+  always @(posedge clk) begin
-+    down_ack_sync <= {down_ack_sync[1:0], core_down_ack};
-+    core_held     <= core_reset_hold[1] || (core_held && !core_release);
-     if (core_reset_hold[1])
+-    if (core_reset_hold[1])
 -      stretch_count <= 6'd0;
 -    else if (stretch_count != RESET_STRETCH)
 -      stretch_count <= stretch_count + 6'd1;
-+      core_down_request <= 1'b0;
-+    else if (core_down_request)
++  always @(posedge clk) begin
++    down_ack_sync <= {down_ack_sync[1:0], core_down_ack};
++    core_held     <= core_reset_hold[1] || (core_held && !core_release);
++    if (core_down_request)
 +      core_down_request <= !core_release;
 +    else
 +      core_down_request <= core_held && !down_ack_sync[2];
@@ -37,7 +36,7 @@
  
    // ==========================================================================
    // Crossing registers
-@@ -472,9 +482,6 @@
+@@ -472,9 +480,6 @@
          slot_valid[a]  = 4'h0;
        end
        acknowledge    <= 1'b0;
@@ -47,16 +46,7 @@
        coefficients_undefined = 1'b0;
        irq_level      <= 1'b0;
        east_valid     = 4'h0;
-@@ -496,7 +503,7 @@
-       access_error = 1'b0;
-       access_undefined = 1'b0;
-       status_clear_write = 1'b0;
--      if (!request_sync[2])
-+      if (!request_sync[2] && !core_held)
-         request_seen_low = 1'b1;
-       core_ready <= request_seen_low;
-       if (acknowledge && !request_sync[2]) begin
-@@ -941,56 +948,61 @@
+@@ -941,56 +946,66 @@
    // ==========================================================================
  
    logic [2:0] acknowledge_sync;
@@ -67,16 +57,23 @@
    logic [1:0] irq_sync;
    logic       prdata_undefined;
 +  logic       abandoned;
++  logic       reset_pending;
 +
-+  // The down and acknowledge synchronizers have no APB reset, and a request falls only on an
-+  // acknowledge, on the watch or while the clk side is held down, also when an APB reset
-+  // abandons it. A new
-+  // request rises only with both seen low and the ready flag seen high. The slave acknowledges
-+  // a down request once it holds no request and sees the ready flag low.
++  // The down, acknowledge and ready synchronizers have no APB reset. A request falls only on
++  // an acknowledge or while the clk side is held down, also when an APB reset abandons it, and
++  // a new one rises only with both seen low, the ready flag seen high and, after the watch, seen
++  // low first. The slave acknowledges a down request once it holds no request and sees the
++  // ready flag low.
++
 +  always @(posedge pclk) begin
 +    acknowledge_sync <= {acknowledge_sync[1:0], acknowledge};
 +    down_sync        <= {down_sync[1:0], core_down_request};
-+    core_down_ack    <= !core_down && down_sync[2] && !ready_sync[2] && !request;
++    ready_sync       <= {ready_sync[1:0], core_ready};
++    core_down_ack    <= !core_down && down_sync[2] && (!ready_sync[2] || test_mode) && !request;
++    if (!ready_sync[2])
++      reset_pending <= 1'b0;
++    else if (core_down)
++      reset_pending <= 1'b1;
 +  end
  
    always @(posedge pclk)
@@ -106,14 +103,12 @@
 -      acknowledge_delay <= 2'b00;
 -      ready_sync        <= 3'b000;
 -      irq_sync          <= 2'b00;
-+      ready_sync       <= 3'b000;
 +      irq_sync         <= 2'b00;
      end else begin
 -      acknowledge_sync  <= {acknowledge_sync[1:0], acknowledge};
 -      acknowledge_delay <= {acknowledge_delay[0], acknowledge_sync[2] && request};
 -      ready_sync        <= {ready_sync[1:0], core_ready};
 -      irq_sync          <= {irq_sync[0], irq_level};
-+      ready_sync <= {ready_sync[1:0], core_ready};
 +      irq_sync   <= {irq_sync[0], irq_level};
        if (apb_pready) begin
          apb_pready  <= 1'b0;
@@ -137,7 +132,7 @@
            apb_pslverr <= response_error;
            apb_prdata  <= response_data;
            prdata_undefined <= response_undefined;
-+        end else if (core_down || down_sync[2]) begin
++        end else if (down_sync[2] || (test_mode && core_down)) begin
 +          request     <= 1'b0;
 +          apb_pready  <= 1'b1;
 +          apb_pslverr <= 1'b1;
@@ -145,12 +140,12 @@
          end
        end else if (apb_psel) begin
          if (apb_paddr[11:2] == ADDR_ID[11:2]) begin
-@@ -1001,7 +1013,7 @@
+@@ -1001,7 +1016,7 @@
            apb_pready  <= 1'b1;
            apb_pslverr <= 1'b1;
            apb_prdata  <= 32'h0;
 -        end else if (!acknowledge_sync[2] && ready_sync[2] && !watch_delay) begin
-+        end else if (!acknowledge_sync[2] && !down_sync[2] && ready_sync[2]) begin
++        end else if (!acknowledge_sync[2] && !down_sync[2] && ready_sync[2] && !reset_pending) begin
            request       <= 1'b1;
            request_addr  <= apb_paddr;
            request_write <= apb_pwrite;

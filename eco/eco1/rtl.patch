@@ -1,16 +1,15 @@
 --- a/rtl/npml.v
 +++ b/rtl/npml.v
-@@ -50,6 +50,9 @@
+@@ -50,6 +50,8 @@
  
      wire                    reset;
      wire                    request_ready;
 +    wire                    core_down;
 +    wire                    core_down_ack;
-+    wire                    core_held;
  
      wire                    group_valid;
      wire [3:0]              group_bits;
-@@ -146,16 +149,17 @@
+@@ -146,16 +148,16 @@
      // Reset, APB and control
      // ------------------------------------------------------------------------
  
@@ -28,11 +27,10 @@
          .test_mode  (test_mode),
 +        .down_ack   (core_down_ack),
 +        .down       (core_down),
-+        .held       (core_held),
          .reset      (reset)
      );
  
-@@ -183,7 +187,9 @@
+@@ -183,7 +185,9 @@
          .apb_rdata        (apb_rdata),
          .apb_slverr       (apb_slverr),
          .irq_level        (irq_level),
@@ -43,14 +41,6 @@
      );
  
      npml_regs #(
-@@ -191,6 +197,7 @@
-     ) u_regs (
-         .clk                  (clk),
-         .reset                (reset),
-+        .reset_held           (core_held),
-         .scan_en              (scan_en),
-         .apb_request          (apb_request),
-         .apb_address          (apb_address),
 --- a/rtl/npml_apb.v
 +++ b/rtl/npml_apb.v
 @@ -32,7 +32,9 @@
@@ -64,7 +54,7 @@
  );
  
      localparam [31:0] ID_VALUE = {16'h4E50, 8'h01, CONDITIONS[7:0]};
-@@ -40,10 +42,10 @@
+@@ -40,10 +42,11 @@
      wire preset;
      wire core_in_reset;
      wire core_ready_seen;
@@ -74,26 +64,25 @@
      wire id_access;
 -    reg  [1:0] ack_delay;
 +    reg  abandoned;
++    reg  reset_pending;
  
      // ------------------------------------------------------------------------
      // Resets and synchronizers
-@@ -55,6 +57,9 @@
+@@ -55,6 +58,8 @@
          .clk        (pclk),
          .reset_n_in (presetn),
          .test_mode  (test_mode),
 +        .down_ack   (1'b0),
 +        .down       (),
-+        .held       (),
          .reset      (preset)
      );
  
-@@ -65,13 +70,13 @@
+@@ -65,34 +70,41 @@
          .clk        (pclk),
          .reset_n_in (rst_n),
          .test_mode  (test_mode),
 +        .down_ack   (1'b0),
 +        .down       (),
-+        .held       (),
          .reset      (core_in_reset)
      );
  
@@ -105,7 +94,11 @@
      npml_sync #(
          .STAGES      (3),
          .RESET_VALUE (1'b0)
-@@ -82,17 +87,25 @@
+     ) u_ready_sync (
+         .clk   (pclk),
+-        .reset (preset),
++        .reset (1'b0),
+         .d     (core_ready),
          .q     (core_ready_seen)
      );
  
@@ -113,9 +106,9 @@
 -    always @(posedge pclk) begin
 -        watch_delay <= core_in_reset;
 -    end
-+    // The core holds its reset until this slave acknowledges it. The down
-+    // and acknowledge synchronizers have no pclk reset, because a request
-+    // open at that reset is finished against what they show.
++    // The core holds its reset until this slave acknowledges it. The down,
++    // acknowledge and ready synchronizers have no pclk reset, because a
++    // request open at that reset is finished against what they show.
 +    npml_sync #(
 +        .STAGES      (3),
 +        .RESET_VALUE (1'b0)
@@ -137,37 +130,49 @@
          .d     (apb_ack),
          .q     (ack_seen)
      );
-@@ -107,18 +120,11 @@
+@@ -107,18 +119,22 @@
          .q     (irq)
      );
  
 -    // ------------------------------------------------------------------------
 -    // Completion delay
 -    // ------------------------------------------------------------------------
--
++    // Acknowledged once no request is up and the ready flag is seen low, so
++    // that a ready flag seen high later comes from after the release. The
++    // watch holds it low, which also sets it after power-up. In test mode
++    // the core takes rst_n from the port, and a pulse that meets no clk edge
++    // leaves its ready flag set, so the flag is not waited for there.
++    always @(posedge pclk) begin
++        core_down_ack <= !core_in_reset & core_down_seen & (!core_ready_seen | test_mode) & !apb_request;
++    end
+ 
 -    // The core reset watch reports two pclk edges late, so a transfer ends two
 -    // edges after its acknowledge is seen. A core reset that came before the
 -    // acknowledge then still ends the transfer in error.
-+    // Acknowledged once no request is up and the ready flag is seen low, so
-+    // that a ready flag seen high later comes from after the release. The
-+    // watch holds it low, which also sets it after power-up.
++    // A ready flag seen high while the watch shows rst_n may predate that
++    // reset, so no request is raised until it has been seen low.
      always @(posedge pclk) begin
 -        if (preset)
 -            ack_delay <= 2'b00;
 -        else
 -            ack_delay <= {ack_delay[0], ack_seen & apb_request};
-+        core_down_ack <= !core_in_reset & core_down_seen & !core_ready_seen & !apb_request;
++        if (!core_ready_seen)
++            reset_pending <= 1'b0;
++        else if (core_in_reset)
++            reset_pending <= 1'b1;
      end
  
      // ------------------------------------------------------------------------
-@@ -127,12 +133,21 @@
+@@ -127,12 +143,23 @@
  
      assign id_access = (apb_paddr[11:2] == 10'd0);
  
-+    // A request falls only on an acknowledge, or once the core is or will
-+    // be held in its reset until this slave acknowledges, so the core never
-+    // takes part of one after its reset. A request open at a pclk reset is
-+    // finished that way without a response.
++    // A request falls only on an acknowledge, or while the core is held in
++    // its reset until this slave acknowledges, so the core never takes it or
++    // part of it after its transfer ends. In test mode both sides take rst_n
++    // from the port, and the watch ends it too. A request open at a pclk
++    // reset is finished without a response, and also on the watch, which has
++    // no transfer to end and clears the request after power-up.
 +    always @(posedge pclk) begin
 +        if (preset)
 +            abandoned <= 1'b1;
@@ -186,7 +191,7 @@
              apb_prdata  <= 32'd0;
              apb_pready  <= 1'b0;
              apb_pslverr <= 1'b0;
-@@ -140,16 +155,19 @@
+@@ -140,16 +167,19 @@
              apb_pready  <= 1'b0;
              apb_pslverr <= 1'b0;
          end else if (apb_request) begin
@@ -204,7 +209,7 @@
                  apb_prdata  <= apb_rdata;
                  apb_pready  <= 1'b1;
                  apb_pslverr <= apb_slverr;
-+            end else if (core_in_reset || core_down_seen) begin
++            end else if (core_down_seen || (test_mode && core_in_reset)) begin
 +                apb_request <= 1'b0;
 +                apb_prdata  <= 32'd0;
 +                apb_pready  <= 1'b1;
@@ -212,26 +217,18 @@
              end
          end else if (apb_psel) begin
              if (id_access) begin
-@@ -160,7 +178,7 @@
+@@ -160,7 +190,7 @@
                  apb_prdata  <= 32'd0;
                  apb_pready  <= 1'b1;
                  apb_pslverr <= 1'b1;
 -            end else if (!ack_seen && core_ready_seen && !watch_delay) begin
-+            end else if (!ack_seen && !core_down_seen && core_ready_seen) begin
++            end else if (!ack_seen && !core_down_seen && core_ready_seen && !reset_pending) begin
                  apb_request <= 1'b1;
                  apb_address <= apb_paddr[11:2];
                  apb_write   <= apb_pwrite;
 --- a/rtl/npml_regs.v
 +++ b/rtl/npml_regs.v
-@@ -8,6 +8,7 @@
- ) (
-     input  wire         clk,
-     input  wire         reset,
-+    input  wire         reset_held,
-     input  wire         scan_en,
- 
-     input  wire         apb_request,
-@@ -112,7 +113,7 @@
+@@ -112,7 +112,7 @@
          .q     (request_seen)
      );
  
@@ -240,24 +237,14 @@
  
      assign request_ready = request_low_seen;
  
-@@ -443,29 +444,36 @@
-     // Response
-     // ------------------------------------------------------------------------
- 
--    // A clearing status write acknowledges one cycle late, after the level has fallen
-+    // A clearing status write acknowledges one cycle late, after the level has
-+    // fallen. The ready flag waits for the release of a held reset, which in
-+    // test mode does not reset the logic.
-     always @(posedge clk) begin
-         if (reset) begin
+@@ -449,23 +449,28 @@
              request_low_seen <= 1'b0;
              ack_pending      <= 1'b0;
              apb_ack          <= 1'b0;
 -            apb_rdata        <= 32'd0;
 -            apb_slverr       <= 1'b0;
          end else begin
--            if (!request_seen)
-+            if (!request_seen && !reset_held)
+             if (!request_seen)
                  request_low_seen <= 1'b1;
  
              ack_pending <= status_write;
@@ -290,7 +277,7 @@
  
 --- a/rtl/npml_reset_sync.v
 +++ b/rtl/npml_reset_sync.v
-@@ -4,12 +4,18 @@
+@@ -4,12 +4,17 @@
  // ============================================================================
  
  module npml_reset_sync #(
@@ -307,21 +294,19 @@
 +    input  wire down_ack,
 +    /* verilator lint_on UNUSEDSIGNAL */
 +    output wire down,
-+    output wire held,
      output wire reset
  );
  
-@@ -52,11 +58,60 @@
+@@ -52,11 +57,56 @@
          end
      endgenerate
  
 +    // HANDSHAKE holds the reset after the port releases until another domain
 +    // has acknowledged it. down is a four-phase request to that domain: it
-+    // rises once the port has released and the acknowledge is seen low, and
-+    // falls with the release, which needs the acknowledge seen high. It is
-+    // low while the port holds the reset, so an acknowledge left over from
-+    // an earlier reset never releases this one, and no state stays unknown
-+    // after power-up.
++    // rises while the reset is held and the acknowledge is seen low, and
++    // falls with the release, which needs the acknowledge seen high and the
++    // port released. Because it rises only on an acknowledge seen low, an
++    // acknowledge left over from an earlier reset never releases this one.
 +    wire holding;
 +
 +    generate
@@ -346,9 +331,7 @@
 +            always @(posedge clk) begin
 +                reset_held <= hold[1] | (reset_held & !release_now);
 +
-+                if (hold[1])
-+                    down_request <= 1'b0;
-+                else if (down_request)
++                if (down_request)
 +                    down_request <= !release_now;
 +                else
 +                    down_request <= reset_held & !down_ack_seen;
@@ -362,7 +345,6 @@
 +        end
 +    endgenerate
 +
-+    assign held = holding;
 +
      wire stage_reset;
      wire port_reset;
