@@ -2,7 +2,7 @@
 # npml_eco1.toml : sign-off configuration of the 1.1 ECO layout
 # ============================================================================
 
-include = "signoff/npml.limits.toml"
+include = ["signoff/npml.limits.toml", "signoff/npml_eco1_frozen.toml"]
 design  = "build/npml_eco1/design.json"
 
 [vars]
@@ -26,6 +26,11 @@ max    = 0.125
 [[goal]]
 figure = "bench_max_pclk_ratio"
 min    = 64
+
+# The frozen table is made from the patch, and its committed copy must match
+[[rebuilt]]
+committed = "signoff/npml_eco1_frozen.toml"
+built     = "build/npml_eco1/frozen.toml"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -119,22 +124,29 @@ modes  = ["func"]
 reason = "presetn asserts asynchronously and is released through a two-flop reset synchronizer"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_apb.apb_request"]
-stages = 3
-reason = "APB request into clk, four-phase handshake; its stages take the clk reset, which sets them"
+scheme   = "synchroniser"
+from     = ["u_apb.apb_request"]
+stages   = 3
+gated_by = ["u_reset_sync.g_handshake.reset_held"]
+reason   = "APB request into clk, four-phase handshake; its stages take the clk reset, which the handshake holds until the APB slave has acknowledged it"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.u_request_sync.stage[2]"]
+from   = ["u_reset_sync.g_handshake.down_request"]
 stages = 3
-reason = "the request as clk sees it, back into pclk as its echo, so that a request falls only after clk holds all of it and rises only after clk holds none of an older one"
+reason = "the clk side's request for an acknowledge of its reset, into pclk, so that the slave ends a request that the reset met and raises none until the release"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.core_down_ack"]
+stages = 3
+reason = "the APB slave's acknowledge of a clk reset, into clk, which releases the reset only once the slave holds no request"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.apb_ack"]
 stages = 3
-reason = "APB acknowledge into pclk, one flop longer than the irq synchronizer"
+reason = "APB acknowledge into pclk, one flop longer than the irq synchronizer; it has no pclk reset, so that a request open at that reset is finished against it"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -150,7 +162,7 @@ reason = "interrupt level into pclk"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb.apb_address", "u_apb.apb_write", "u_apb.apb_wdata"]
-reason = "loaded when the request rises and held, through a pclk reset too, until its echo has been seen low, so stable whenever clk takes them after the request has passed its synchronizer"
+reason = "loaded when the request rises and held, through a pclk reset too, until the acknowledge is seen low or the clk side has been held in reset, so stable whenever clk takes them after the request has passed its synchronizer"
 
 [[crossing]]
 scheme = "qualified"
