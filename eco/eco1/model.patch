@@ -46,7 +46,7 @@
        coefficients_undefined = 1'b0;
        irq_level      <= 1'b0;
        east_valid     = 4'h0;
-@@ -941,56 +946,66 @@
+@@ -941,56 +946,60 @@
    // ==========================================================================
  
    logic [2:0] acknowledge_sync;
@@ -57,23 +57,17 @@
    logic [1:0] irq_sync;
    logic       prdata_undefined;
 +  logic       abandoned;
-+  logic       reset_pending;
 +
 +  // The down, acknowledge and ready synchronizers have no APB reset. A request falls only on
 +  // an acknowledge or while the clk side is held down, also when an APB reset abandons it, and
-+  // a new one rises only with both seen low, the ready flag seen high and, after the watch, seen
-+  // low first. The slave acknowledges a down request once it holds no request and sees the
-+  // ready flag low.
++  // a new one rises only with both seen low and the ready flag seen high. The slave
++  // acknowledges a down request once it sees the ready flag low.
 +
 +  always @(posedge pclk) begin
 +    acknowledge_sync <= {acknowledge_sync[1:0], acknowledge};
 +    down_sync        <= {down_sync[1:0], core_down_request};
 +    ready_sync       <= {ready_sync[1:0], core_ready};
-+    core_down_ack    <= !core_down && down_sync[2] && (!ready_sync[2] || test_mode) && !request;
-+    if (!ready_sync[2])
-+      reset_pending <= 1'b0;
-+    else if (core_down)
-+      reset_pending <= 1'b1;
++    core_down_ack    <= !core_down && down_sync[2] && (!ready_sync[2] || test_mode);
 +  end
  
    always @(posedge pclk)
@@ -93,7 +87,7 @@
 -      request_addr     <= 12'h0;
 -      request_write    <= 1'b0;
 -      request_wdata    <= 32'h0;
-+      if (acknowledge_sync[2] || core_down || down_sync[2])
++      if (acknowledge_sync[2] || down_sync[2])
 +        request        <= 1'b0;
        apb_pready       <= 1'b0;
        apb_pslverr      <= 1'b0;
@@ -109,8 +103,12 @@
 -      acknowledge_delay <= {acknowledge_delay[0], acknowledge_sync[2] && request};
 -      ready_sync        <= {ready_sync[1:0], core_ready};
 -      irq_sync          <= {irq_sync[0], irq_level};
+-      if (apb_pready) begin
 +      irq_sync   <= {irq_sync[0], irq_level};
-       if (apb_pready) begin
++      if (abandoned) begin
++        if (acknowledge_sync[2] || down_sync[2])
++          request <= 1'b0;
++      end else if (apb_pready) begin
          apb_pready  <= 1'b0;
          apb_pslverr <= 1'b0;
          prdata_undefined <= 1'b0;
@@ -123,10 +121,7 @@
 -          apb_pslverr <= 1'b1;
 -          apb_prdata  <= 32'h0;
 -        end else if (acknowledge_delay[1]) begin
-+        if (abandoned) begin
-+          if (acknowledge_sync[2] || core_down || down_sync[2])
-+            request <= 1'b0;
-+        end else if (acknowledge_sync[2]) begin
++        if (acknowledge_sync[2]) begin
            request     <= 1'b0;
            apb_pready  <= 1'b1;
            apb_pslverr <= response_error;
@@ -140,12 +135,12 @@
          end
        end else if (apb_psel) begin
          if (apb_paddr[11:2] == ADDR_ID[11:2]) begin
-@@ -1001,7 +1016,7 @@
+@@ -1001,7 +1010,7 @@
            apb_pready  <= 1'b1;
            apb_pslverr <= 1'b1;
            apb_prdata  <= 32'h0;
 -        end else if (!acknowledge_sync[2] && ready_sync[2] && !watch_delay) begin
-+        end else if (!acknowledge_sync[2] && !down_sync[2] && ready_sync[2] && !reset_pending) begin
++        end else if (!acknowledge_sync[2] && !down_sync[2] && ready_sync[2]) begin
            request       <= 1'b1;
            request_addr  <= apb_paddr;
            request_write <= apb_pwrite;

@@ -54,7 +54,7 @@
  );
  
      localparam [31:0] ID_VALUE = {16'h4E50, 8'h01, CONDITIONS[7:0]};
-@@ -40,10 +42,11 @@
+@@ -40,10 +42,10 @@
      wire preset;
      wire core_in_reset;
      wire core_ready_seen;
@@ -64,11 +64,10 @@
      wire id_access;
 -    reg  [1:0] ack_delay;
 +    reg  abandoned;
-+    reg  reset_pending;
  
      // ------------------------------------------------------------------------
      // Resets and synchronizers
-@@ -55,6 +58,8 @@
+@@ -55,6 +57,8 @@
          .clk        (pclk),
          .reset_n_in (presetn),
          .test_mode  (test_mode),
@@ -77,7 +76,7 @@
          .reset      (preset)
      );
  
-@@ -65,34 +70,41 @@
+@@ -65,34 +69,41 @@
          .clk        (pclk),
          .reset_n_in (rst_n),
          .test_mode  (test_mode),
@@ -130,40 +129,37 @@
          .d     (apb_ack),
          .q     (ack_seen)
      );
-@@ -107,18 +119,22 @@
+@@ -107,49 +118,61 @@
          .q     (irq)
      );
  
 -    // ------------------------------------------------------------------------
 -    // Completion delay
 -    // ------------------------------------------------------------------------
-+    // Acknowledged once no request is up and the ready flag is seen low, so
-+    // that a ready flag seen high later comes from after the release. The
-+    // watch holds it low, which also sets it after power-up. In test mode
-+    // the core takes rst_n from the port, and a pulse that meets no clk edge
-+    // leaves its ready flag set, so the flag is not waited for there.
-+    always @(posedge pclk) begin
-+        core_down_ack <= !core_in_reset & core_down_seen & (!core_ready_seen | test_mode) & !apb_request;
-+    end
- 
+-
 -    // The core reset watch reports two pclk edges late, so a transfer ends two
 -    // edges after its acknowledge is seen. A core reset that came before the
 -    // acknowledge then still ends the transfer in error.
-+    // A ready flag seen high while the watch shows rst_n may predate that
-+    // reset, so no request is raised until it has been seen low.
++    // Acknowledged with the ready flag seen low, so that a ready flag seen
++    // high later comes from after the release. A request falls at the edge
++    // at which the down request is seen, and any part of it that the core
++    // still takes after the release joins the ones that its reset left in
++    // the synchronizer. The watch holds the acknowledge low, which also sets
++    // it after power-up. In test mode the core takes rst_n from the port, and
++    // a pulse that meets no clk edge leaves its ready flag set, so the flag
++    // is not waited for there.
      always @(posedge pclk) begin
 -        if (preset)
 -            ack_delay <= 2'b00;
 -        else
 -            ack_delay <= {ack_delay[0], ack_seen & apb_request};
-+        if (!core_ready_seen)
-+            reset_pending <= 1'b0;
-+        else if (core_in_reset)
-+            reset_pending <= 1'b1;
++        core_down_ack <= !core_in_reset & core_down_seen & (!core_ready_seen | test_mode);
      end
  
++
      // ------------------------------------------------------------------------
-@@ -127,12 +143,23 @@
+     // Transfer control
+     // ------------------------------------------------------------------------
  
      assign id_access = (apb_paddr[11:2] == 10'd0);
  
@@ -171,8 +167,7 @@
 +    // its reset until this slave acknowledges, so the core never takes it or
 +    // part of it after its transfer ends. In test mode both sides take rst_n
 +    // from the port, and the watch ends it too. A request open at a pclk
-+    // reset is finished without a response, and also on the watch, which has
-+    // no transfer to end and clears the request after power-up.
++    // reset is finished the same way without a response.
 +    always @(posedge pclk) begin
 +        if (preset)
 +            abandoned <= 1'b1;
@@ -186,12 +181,15 @@
 -            apb_address <= 10'd0;
 -            apb_write   <= 1'b0;
 -            apb_wdata   <= 32'd0;
-+            if (ack_seen || core_in_reset || core_down_seen)
++            if (ack_seen || core_down_seen)
 +                apb_request <= 1'b0;
              apb_prdata  <= 32'd0;
              apb_pready  <= 1'b0;
              apb_pslverr <= 1'b0;
-@@ -140,16 +167,19 @@
++        end else if (abandoned) begin
++            if (ack_seen || core_down_seen)
++                apb_request <= 1'b0;
+         end else if (apb_pready) begin
              apb_pready  <= 1'b0;
              apb_pslverr <= 1'b0;
          end else if (apb_request) begin
@@ -201,10 +199,7 @@
 -                apb_pready  <= 1'b1;
 -                apb_pslverr <= 1'b1;
 -            end else if (ack_delay[1]) begin
-+            if (abandoned) begin
-+                if (ack_seen || core_in_reset || core_down_seen)
-+                    apb_request <= 1'b0;
-+            end else if (ack_seen) begin
++            if (ack_seen) begin
                  apb_request <= 1'b0;
                  apb_prdata  <= apb_rdata;
                  apb_pready  <= 1'b1;
@@ -217,12 +212,12 @@
              end
          end else if (apb_psel) begin
              if (id_access) begin
-@@ -160,7 +190,7 @@
+@@ -160,7 +183,7 @@
                  apb_prdata  <= 32'd0;
                  apb_pready  <= 1'b1;
                  apb_pslverr <= 1'b1;
 -            end else if (!ack_seen && core_ready_seen && !watch_delay) begin
-+            end else if (!ack_seen && !core_down_seen && core_ready_seen && !reset_pending) begin
++            end else if (!ack_seen && !core_down_seen && core_ready_seen) begin
                  apb_request <= 1'b1;
                  apb_address <= apb_paddr[11:2];
                  apb_write   <= apb_pwrite;
