@@ -36,6 +36,15 @@
  
    // ==========================================================================
    // Crossing registers
+@@ -414,7 +422,7 @@
+     logic        command_started;
+     logic        done_event;
+ 
+-    if (core_reset)
++    if (core_reset || core_held)
+       request_sync <= 3'b111;
+     else
+       request_sync <= {request_sync[1:0], request};
 @@ -472,9 +480,6 @@
          slot_valid[a]  = 4'h0;
        end
@@ -46,7 +55,22 @@
        coefficients_undefined = 1'b0;
        irq_level      <= 1'b0;
        east_valid     = 4'h0;
-@@ -941,56 +946,60 @@
+@@ -883,6 +888,14 @@
+           acknowledge <= 1'b1;
+       end
+ 
++      // A held reset that the logic does not take (test mode) still resets the handshake
++      if (core_held) begin
++        request_seen_low = 1'b0;
++        core_ready      <= 1'b0;
++        ack_pending      = 0;
++        acknowledge     <= 1'b0;
++      end
++
+       // ------------------------------------------------------------------
+       // Events and pipeline advance
+       // ------------------------------------------------------------------
+@@ -941,56 +954,60 @@
    // ==========================================================================
  
    logic [2:0] acknowledge_sync;
@@ -67,7 +91,7 @@
 +    acknowledge_sync <= {acknowledge_sync[1:0], acknowledge};
 +    down_sync        <= {down_sync[1:0], core_down_request};
 +    ready_sync       <= {ready_sync[1:0], core_ready};
-+    core_down_ack    <= !core_down && down_sync[2] && (!ready_sync[2] || test_mode);
++    core_down_ack    <= !core_down && down_sync[2] && !ready_sync[2];
 +  end
  
    always @(posedge pclk)
@@ -127,7 +151,7 @@
            apb_pslverr <= response_error;
            apb_prdata  <= response_data;
            prdata_undefined <= response_undefined;
-+        end else if (down_sync[2] || (test_mode && core_down)) begin
++        end else if (down_sync[2]) begin
 +          request     <= 1'b0;
 +          apb_pready  <= 1'b1;
 +          apb_pslverr <= 1'b1;
@@ -135,7 +159,7 @@
          end
        end else if (apb_psel) begin
          if (apb_paddr[11:2] == ADDR_ID[11:2]) begin
-@@ -1001,7 +1010,7 @@
+@@ -1001,7 +1018,7 @@
            apb_pready  <= 1'b1;
            apb_pslverr <= 1'b1;
            apb_prdata  <= 32'h0;

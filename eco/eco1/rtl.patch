@@ -1,15 +1,16 @@
 --- a/rtl/npml.v
 +++ b/rtl/npml.v
-@@ -50,6 +50,8 @@
+@@ -50,6 +50,9 @@
  
      wire                    reset;
      wire                    request_ready;
 +    wire                    core_down;
 +    wire                    core_down_ack;
++    wire                    core_held;
  
      wire                    group_valid;
      wire [3:0]              group_bits;
-@@ -146,16 +148,16 @@
+@@ -146,16 +149,17 @@
      // Reset, APB and control
      // ------------------------------------------------------------------------
  
@@ -27,10 +28,11 @@
          .test_mode  (test_mode),
 +        .down_ack   (core_down_ack),
 +        .down       (core_down),
++        .held       (core_held),
          .reset      (reset)
      );
  
-@@ -183,7 +185,9 @@
+@@ -183,7 +187,9 @@
          .apb_rdata        (apb_rdata),
          .apb_slverr       (apb_slverr),
          .irq_level        (irq_level),
@@ -41,6 +43,14 @@
      );
  
      npml_regs #(
+@@ -191,6 +197,7 @@
+     ) u_regs (
+         .clk                  (clk),
+         .reset                (reset),
++        .reset_held           (core_held),
+         .scan_en              (scan_en),
+         .apb_request          (apb_request),
+         .apb_address          (apb_address),
 --- a/rtl/npml_apb.v
 +++ b/rtl/npml_apb.v
 @@ -32,7 +32,9 @@
@@ -67,21 +77,23 @@
  
      // ------------------------------------------------------------------------
      // Resets and synchronizers
-@@ -55,6 +57,8 @@
+@@ -55,6 +57,9 @@
          .clk        (pclk),
          .reset_n_in (presetn),
          .test_mode  (test_mode),
 +        .down_ack   (1'b0),
 +        .down       (),
++        .held       (),
          .reset      (preset)
      );
  
-@@ -65,34 +69,41 @@
+@@ -65,34 +70,42 @@
          .clk        (pclk),
          .reset_n_in (rst_n),
          .test_mode  (test_mode),
 +        .down_ack   (1'b0),
 +        .down       (),
++        .held       (),
          .reset      (core_in_reset)
      );
  
@@ -129,7 +141,7 @@
          .d     (apb_ack),
          .q     (ack_seen)
      );
-@@ -107,49 +118,61 @@
+@@ -107,49 +120,58 @@
          .q     (irq)
      );
  
@@ -145,15 +157,13 @@
 +    // at which the down request is seen, and any part of it that the core
 +    // still takes after the release joins the ones that its reset left in
 +    // the synchronizer. The watch holds the acknowledge low, which also sets
-+    // it after power-up. In test mode the core takes rst_n from the port, and
-+    // a pulse that meets no clk edge leaves its ready flag set, so the flag
-+    // is not waited for there.
++    // it after power-up.
      always @(posedge pclk) begin
 -        if (preset)
 -            ack_delay <= 2'b00;
 -        else
 -            ack_delay <= {ack_delay[0], ack_seen & apb_request};
-+        core_down_ack <= !core_in_reset & core_down_seen & (!core_ready_seen | test_mode);
++        core_down_ack <= !core_in_reset & core_down_seen & !core_ready_seen;
      end
  
 +
@@ -165,9 +175,8 @@
  
 +    // A request falls only on an acknowledge, or while the core is held in
 +    // its reset until this slave acknowledges, so the core never takes it or
-+    // part of it after its transfer ends. In test mode both sides take rst_n
-+    // from the port, and the watch ends it too. A request open at a pclk
-+    // reset is finished the same way without a response.
++    // part of it after its transfer ends. A request open at a pclk reset is
++    // finished the same way without a response.
 +    always @(posedge pclk) begin
 +        if (preset)
 +            abandoned <= 1'b1;
@@ -204,7 +213,7 @@
                  apb_prdata  <= apb_rdata;
                  apb_pready  <= 1'b1;
                  apb_pslverr <= apb_slverr;
-+            end else if (core_down_seen || (test_mode && core_in_reset)) begin
++            end else if (core_down_seen) begin
 +                apb_request <= 1'b0;
 +                apb_prdata  <= 32'd0;
 +                apb_pready  <= 1'b1;
@@ -212,7 +221,7 @@
              end
          end else if (apb_psel) begin
              if (id_access) begin
-@@ -160,7 +183,7 @@
+@@ -160,7 +182,7 @@
                  apb_prdata  <= 32'd0;
                  apb_pready  <= 1'b1;
                  apb_pslverr <= 1'b1;
@@ -223,7 +232,37 @@
                  apb_write   <= apb_pwrite;
 --- a/rtl/npml_regs.v
 +++ b/rtl/npml_regs.v
-@@ -112,7 +112,7 @@
+@@ -8,6 +8,7 @@
+ ) (
+     input  wire         clk,
+     input  wire         reset,
++    input  wire         reset_held,
+     input  wire         scan_en,
+ 
+     input  wire         apb_request,
+@@ -96,23 +97,28 @@
+     // Handshake
+     // ------------------------------------------------------------------------
+ 
++    wire handshake_reset;
+     wire request_seen;
+     reg  request_low_seen;
+     reg  ack_pending;
+     wire access;
+ 
++    // The handshake also takes a held reset, which in test mode leaves the
++    // rest of the logic running
++    assign handshake_reset = reset | reset_held;
++
+     // Resets high so that a request left over from before a core reset is never taken
+     npml_sync #(
+         .STAGES      (3),
+         .RESET_VALUE (1'b1)
+     ) u_request_sync (
+         .clk   (clk),
+-        .reset (reset),
++        .reset (handshake_reset),
+         .d     (apb_request),
          .q     (request_seen)
      );
  
@@ -232,7 +271,12 @@
  
      assign request_ready = request_low_seen;
  
-@@ -449,23 +449,28 @@
+@@ -445,27 +451,32 @@
+ 
+     // A clearing status write acknowledges one cycle late, after the level has fallen
+     always @(posedge clk) begin
+-        if (reset) begin
++        if (handshake_reset) begin
              request_low_seen <= 1'b0;
              ack_pending      <= 1'b0;
              apb_ack          <= 1'b0;
@@ -272,7 +316,7 @@
  
 --- a/rtl/npml_reset_sync.v
 +++ b/rtl/npml_reset_sync.v
-@@ -4,12 +4,17 @@
+@@ -4,12 +4,18 @@
  // ============================================================================
  
  module npml_reset_sync #(
@@ -289,10 +333,11 @@
 +    input  wire down_ack,
 +    /* verilator lint_on UNUSEDSIGNAL */
 +    output wire down,
++    output wire held,
      output wire reset
  );
  
-@@ -52,11 +57,56 @@
+@@ -52,11 +58,58 @@
          end
      endgenerate
  
@@ -339,6 +384,8 @@
 +            assign down    = 1'b0;
 +        end
 +    endgenerate
++
++    assign held = holding;
 +
 +
      wire stage_reset;
