@@ -7,8 +7,8 @@
 -  // The clk reset is stretched beyond the watch, so a short pulse ends after the slave has seen it
 -  localparam logic [5:0] RESET_STRETCH = 6'd63;
 +  // The clk reset is held after the port releases until the slave has acknowledged it. The
-+  // down request rises while the reset is held and the acknowledge is seen low, and falls with
-+  // the release, which needs the acknowledge seen high and the port released.
++  // down request rises once the port has released and the acknowledge is seen low, and falls
++  // only with the release, which needs the acknowledge seen high.
 +  logic       core_down_ack;
 +  logic [2:0] down_ack_sync;
 +  logic       core_held;
@@ -28,7 +28,7 @@
 +    if (core_down_request)
 +      core_down_request <= !core_release;
 +    else
-+      core_down_request <= core_held && !down_ack_sync[2];
++      core_down_request <= core_held && !core_reset_hold[1] && !down_ack_sync[2];
 +  end
  
 -  wire core_reset = test_mode ? !rst_n : core_reset_hold[1] || stretch_count != RESET_STRETCH;
@@ -91,7 +91,7 @@
 +    acknowledge_sync <= {acknowledge_sync[1:0], acknowledge};
 +    down_sync        <= {down_sync[1:0], core_down_request};
 +    ready_sync       <= {ready_sync[1:0], core_ready};
-+    core_down_ack    <= !core_down && down_sync[2] && !ready_sync[2];
++    core_down_ack    <= down_sync[2] && !ready_sync[2];
 +  end
  
    always @(posedge pclk)

@@ -141,7 +141,7 @@
          .d     (apb_ack),
          .q     (ack_seen)
      );
-@@ -107,49 +120,58 @@
+@@ -107,49 +120,59 @@
          .q     (irq)
      );
  
@@ -156,14 +156,15 @@
 +    // high later comes from after the release. A request falls at the edge
 +    // at which the down request is seen, and any part of it that the core
 +    // still takes after the release joins the ones that its reset left in
-+    // the synchronizer. The watch holds the acknowledge low, which also sets
-+    // it after power-up.
++    // the synchronizer. No reset drops the acknowledge, because it could
++    // then rise again on a down request that is already over and release a
++    // later reset.
      always @(posedge pclk) begin
 -        if (preset)
 -            ack_delay <= 2'b00;
 -        else
 -            ack_delay <= {ack_delay[0], ack_seen & apb_request};
-+        core_down_ack <= !core_in_reset & core_down_seen & !core_ready_seen;
++        core_down_ack <= core_down_seen & !core_ready_seen;
      end
  
 +
@@ -221,7 +222,7 @@
              end
          end else if (apb_psel) begin
              if (id_access) begin
-@@ -160,7 +182,7 @@
+@@ -160,7 +183,7 @@
                  apb_prdata  <= 32'd0;
                  apb_pready  <= 1'b1;
                  apb_pslverr <= 1'b1;
@@ -337,16 +338,17 @@
      output wire reset
  );
  
-@@ -52,11 +58,58 @@
+@@ -52,11 +58,59 @@
          end
      endgenerate
  
 +    // HANDSHAKE holds the reset after the port releases until another domain
 +    // has acknowledged it. down is a four-phase request to that domain: it
-+    // rises while the reset is held and the acknowledge is seen low, and
-+    // falls with the release, which needs the acknowledge seen high and the
-+    // port released. Because it rises only on an acknowledge seen low, an
-+    // acknowledge left over from an earlier reset never releases this one.
++    // rises once the port has released and the acknowledge is seen low, and
++    // falls only with the release, which needs the acknowledge seen high. A
++    // request once raised is never withdrawn, because an acknowledge of it
++    // may already be on its way. Held low while the port shows the reset, it
++    // is also known after power-up.
 +    wire holding;
 +
 +    generate
@@ -374,7 +376,7 @@
 +                if (down_request)
 +                    down_request <= !release_now;
 +                else
-+                    down_request <= reset_held & !down_ack_seen;
++                    down_request <= reset_held & !hold[1] & !down_ack_seen;
 +            end
 +
 +            assign holding = reset_held;

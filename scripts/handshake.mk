@@ -1,0 +1,78 @@
+# ----------------------------------------------------------------------------
+# handshake.mk : formal checks of the 1.1 APB request handshake
+# ----------------------------------------------------------------------------
+
+ECO1              ?= build/npml_eco1
+HANDSHAKE_BUILD   ?= $(ECO1)/formal
+HANDSHAKE_RTL      = $(ECO1)/src/rtl
+HANDSHAKE_CPUS    ?= 14
+HANDSHAKE_PINNED   = taskset -c $(HANDSHAKE_CPUS)
+HANDSHAKE_LIMIT   ?= 1800
+HANDSHAKE_FILES    = tests/formal/handshake_step.sv tests/formal/handshake_cells.sv \
+                     tests/formal/handshake_bench.sv tests/formal/handshake_proof.sby \
+                     tests/formal/clock_gate_model.v
+
+# Cover depth in global steps. Power-up takes about 25 of them, and a clock
+# edge at least two.
+HANDSHAKE_COVER_DEPTH ?= 80
+HANDSHAKE_WAIT_BOUND  ?= 32
+
+# A request dropped at a pclk reset without waiting for the clk side, as 1.0 did
+HANDSHAKE_BAD = 0,/if (ack_seen || core_down_seen)/s//if (1'b1)/
+
+# One run: $(call handshake_run,FOLDER,MUTATION,MODE,DEPTH,DEFINES,ENGINE).
+# A mutation of npml_apb.v must change exactly one line, or the run is not
+# made and leaves no status, which fails.
+define handshake_run
+	@rm -rf $(1) && mkdir -p $(1)/rtl
+	@sed -e "$(if $(2),$(2),p;d)" $(HANDSHAKE_RTL)/npml_apb.v > $(1)/rtl/npml_apb.v
+	@if [ -n "$(2)" ] && [ $$(diff $(HANDSHAKE_RTL)/npml_apb.v $(1)/rtl/npml_apb.v | grep -c '^>') -ne 1 ]; then \
+	    echo "handshake: the mutation did not apply in $(1)"; \
+	else \
+	    sed -e "s|@MODE@|$(3)|" -e "s|@DEPTH@|$(4)|" -e "s|@DEFINES@|$(5)|" -e "s|@ENGINE@|$(6)|" \
+	        -e "s|@FORMAL@|$(CURDIR)/tests/formal|" -e "s|@RTL@|$(abspath $(HANDSHAKE_RTL))|" \
+	        -e "s|@APB@|$(abspath $(1))/rtl|" tests/formal/handshake_proof.sby > $(1)/handshake.sby; \
+	    cd $(1) && /usr/bin/time -f "%e s" -o time.txt \
+	        timeout $(HANDSHAKE_LIMIT) $(HANDSHAKE_PINNED) sby -f -d run handshake.sby > sby.log 2>&1; \
+	    grep -E "summary: +(failed|reached|unreached)|DONE" sby.log | sed 's/^SBY [0-9:]* //'; \
+	    echo "run time $$(cat time.txt)"; \
+	fi
+endef
+
+# Wait bound at one ratio of half periods: $(call handshake_wait,CLK_HALF,PCLK_HALF)
+define handshake_wait
+	$(call handshake_run,$(HANDSHAKE_BUILD)/wait_$(1)_$(2),,prove,1,-D LIVENESS -D CLK_HALF=$(1) -D PCLK_HALF=$(2) -D BOUND=$(HANDSHAKE_WAIT_BOUND),abc pdr)
+endef
+
+# Read the status that a run left: $(call handshake_expect,FOLDER,NAME,STATUS)
+define handshake_expect
+	verdict=$$(cat $(1)/run/status 2>/dev/null); \
+	echo "$(2): $${verdict:-no status}"; \
+	case "$$verdict" in $(3)*) ;; *) status=1 ;; esac
+endef
+
+.PHONY: check-handshake-proof
+
+# The safety properties must be proved for every interleaving of the clocks,
+# the 1.0 drop must be caught, every cover must be reached, and the wait bound
+# must be proved at each fixed ratio. PDR finds its own invariants, so none
+# are written in the bench, and its depth setting is not used.
+check-handshake-proof: $(ECO1)/design.json
+	@for file in $(HANDSHAKE_FILES); do \
+	    test -f $$file || { echo "handshake: missing $$file"; echo "FAIL: handshake proof"; exit 1; }; \
+	done
+	$(call handshake_run,$(HANDSHAKE_BUILD)/proof,,prove,1,,abc pdr)
+	$(call handshake_run,$(HANDSHAKE_BUILD)/bad,$(HANDSHAKE_BAD),prove,1,,abc pdr)
+	$(call handshake_run,$(HANDSHAKE_BUILD)/reach,,cover,$(HANDSHAKE_COVER_DEPTH),,smtbmc yices)
+	$(call handshake_wait,1,1)
+	$(call handshake_wait,1,3)
+	$(call handshake_wait,3,1)
+	@status=0; \
+	$(call handshake_expect,$(HANDSHAKE_BUILD)/proof,safety proof,PASS); \
+	$(call handshake_expect,$(HANDSHAKE_BUILD)/bad,1.0 drop,FAIL); \
+	$(call handshake_expect,$(HANDSHAKE_BUILD)/reach,reach,PASS); \
+	for ratio in 1_1 1_3 3_1; do \
+	    $(call handshake_expect,$(HANDSHAKE_BUILD)/wait_$$ratio,wait bound at half periods $$ratio,PASS); \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS: handshake proof"; else echo "FAIL: handshake proof"; fi; \
+	exit $$status
