@@ -16,12 +16,15 @@ ECO1_SOURCES   = design.json $(shell find rtl model tb tests -type f | sort)
 $(ECO1)/src.sum: FORCE
 	$(call stamp,$(ECO1_SOURCES) $(ECO1_PATCHES))
 
+# The copy is made aside and then synchronized file by file, so that a run
+# that reads the copy meanwhile never finds a file missing.
 $(ECO1)/design.json: $(ECO1)/src.sum
-	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	@cp -r --parents $(ECO1_SOURCES) $(ECO1_SRC)/
+	@rm -rf $(ECO1_SRC).new && mkdir -p $(ECO1_SRC).new $(ECO1_SRC)
+	@cp -r --parents $(ECO1_SOURCES) $(ECO1_SRC).new/
 	@for patch in $(ECO1_PATCHES); do \
-	    patch -p1 -s -d $(ECO1_SRC) < $$patch || { echo "eco1: $$patch does not apply"; rm -rf $(ECO1_SRC); exit 1; }; \
+	    patch -p1 -s -d $(ECO1_SRC).new < $$patch || { echo "eco1: $$patch does not apply"; rm -rf $(ECO1_SRC).new; exit 1; }; \
 	done
+	@rsync -a --delete --checksum $(ECO1_SRC).new/ $(ECO1_SRC)/ && rm -rf $(ECO1_SRC).new
 	@python3 -c 'import json, sys; root = sys.argv[1]; \
 	design = json.load(open(root + "/design.json")); \
 	design["files"] = [root + "/" + name for name in design["files"]]; \

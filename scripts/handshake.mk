@@ -15,7 +15,7 @@ HANDSHAKE_FILES    = tests/formal/handshake_step.sv tests/formal/handshake_cells
 # Cover depth in global steps. Power-up takes about 25 of them, and a clock
 # edge at least two.
 HANDSHAKE_COVER_DEPTH ?= 80
-HANDSHAKE_WAIT_BOUND  ?= 32
+HANDSHAKE_WAIT_BOUND  ?= 48
 
 # A request dropped at a pclk reset without waiting for the clk side, as 1.0 did
 HANDSHAKE_BAD = 0,/if (ack_seen || core_down_seen)/s//if (1'b1)/

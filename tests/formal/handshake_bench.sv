@@ -419,7 +419,9 @@ module handshake_bench (
 
     wire       slow_edge = (CLK_HALF >= PCLK_HALF) ? clk_edge : pclk_edge;
     wire [5:0] waited;
-    wire [5:0] waited_next = !transfer ? 6'd0
+    // Counted from P0, or from the release of rst_n when it is asserted
+    // during the transfer, since a raised request ends only after it
+    wire [5:0] waited_next = (!transfer || !rst_n) ? 6'd0
                            : (transfer_last && slow_edge && waited != 6'd63) ? waited + 6'd1 : waited;
 
     handshake_delay #(6) u_waited (.d (waited_next), .q (waited));
