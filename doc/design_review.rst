@@ -187,3 +187,159 @@ showed.
      - ``+test=review`` (``mae_exponent_range``,
        ``mae_dead_band_at_mu_mae_5_and_12``), MAE within 2^-7 of 0.25 at
        ``mu_mae`` = 5 and 12 from 0 and 0.70, writes of 13 and 18 refused
+
+
+3  Review of Release 1.1
+========================
+
+Release 1.1 replaces the timed reset ordering of release 1.0 by a handshake
+(Danderyd-NPML Specification, section 7.2). Before the change was written into
+the layout, the scheme was given for review with the requirements and the
+specification's reset, crossing and interface sections. Each reviewer worked
+cases through it at the ratio extremes, with pulses of any width and
+synchronizers resolving one edge late, and the later ones also coded its rules
+as a cycle simulation. Five rounds were needed, and the formal check of the
+handshake (``make check-handshake-proof``) found two more faults after the
+fifth. The findings are listed below, each with the scheme it was found in
+and the fix now in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - With the stretch removed and an echo of the request in place of the
+       ready wait, a short ``rst_n`` pulse at a ``pclk`` of 0.4 ``clk``
+       periods lets the watch end a request before its echo has risen. The
+       next request is raised on the stale echo and A samples an address and
+       data that a ``pclk`` edge is changing.
+     - serious
+     - A request falls only once the ``clk`` side holds all of it. In the
+       final scheme only the acknowledge or the down request ends it.
+     - ``make check-handshake-proof`` (qualified data), ``+test=ratio`` at
+       ``pclk_ratio`` 0.125
+   * - R17
+     - ``presetn`` alone drops an open request at once at a ``pclk`` of 1/8
+       ``clk`` period. Its pulse is still in the synchronizer when the next
+       request rises, and the access is performed twice.
+     - serious
+     - The request and its address and data have no ``pclk`` reset. An
+       abandoned request is finished without a response.
+     - ``make check-handshake-proof``, ``+test=ratio``
+       (``short_presetn_pulse_after_a_request_rises``)
+   * - R18
+     - An access that ends in error can be performed after a short ``clk``
+       reset ended and keep its effect.
+     - minor
+     - The ``clk`` reset is held until the slave acknowledges it, so no
+       request that ended is performed later.
+     - ``make check-handshake-proof`` (no access after its end)
+   * - R19
+     - The ``clk`` side can perform an access at the edge that first takes
+       its reset.
+     - minor
+     - An access needs the ``clk`` reset low.
+     - ``make check-handshake-proof`` (no access in reset)
+   * - R20
+     - After ``presetn`` the acknowledge synchronizer's reset value of 1
+       answers the abandoned request, and ``pready`` survives the reset.
+     - serious
+     - The abandoned state is decided first and ignores the acknowledge
+       synchronizer's reset value, which now has no ``pclk`` reset, and the
+       ``pclk`` reset clears ``pready``.
+     - ``make check-handshake-proof`` (one end per request), ``+test=resets``
+       (``apb_reset_alone_mid_traffic``)
+   * - R21
+     - At a ``pclk`` of 1.25 ``clk`` periods the slave drops a request on an
+       echo that the ``clk`` reset produced. The ``clk`` side, having seen a
+       low bubble, becomes ready and performs the request after its transfer
+       ended, and the next transfer returns its read data.
+     - serious
+     - The echo goes. An error end rests only on the down request of a
+       ``clk`` reset that is held until the slave acknowledges it.
+     - ``make check-handshake-proof``, ``+test=random`` at ``pclk_ratio``
+       1.73
+   * - R22
+     - At a ``pclk`` up to one ``clk`` period, a request that the watch ended
+       is still answered by the ``clk`` side. Its acknowledge completes the
+       next transfer with the wrong data, or A takes the next transfer's
+       address while it changes.
+     - serious
+     - The watch no longer ends a raised request.
+     - ``make check-handshake-proof``, ``+test=ratio`` at ``pclk_ratio``
+       0.125 (``short_rst_n_pulse_after_a_request_rises``)
+   * - R23
+     - In ``test_mode`` a pulse that meets no ``clk`` edge is caught by the
+       synchronizer only, the held reset leaves the ready flag set, and the
+       down handshake never completes. A variant performs a request after its
+       transfer ended.
+     - serious
+     - The held reset also resets the request synchronizer, the ready flag
+       and the acknowledge in ``test_mode``, and the tester keeps transfers
+       eight periods of the slower clock clear of resets.
+     - ``+test=resets`` (``test_mode_resets``)
+   * - R24
+     - In a four-state simulation with a short ``rst_n`` at power-up, the held
+       reset and the down request stay unknown.
+     - minor
+     - Both resets are held for five periods of each clock at power-up, and
+       the down request is held low while ``rst_n`` is asserted.
+     - ``make check-fourstate``
+   * - R25
+     - A flag that kept the slave from raising a request after the watch
+       until it had seen the ready flag fall can be set after a release that
+       absorbed a second ``rst_n`` pulse, and never clears, so every access
+       but ID waits.
+     - serious
+     - The flag goes. A request raised on values from before a ``clk``
+       reset is held in the synchronizer by that reset and ends in error.
+     - ``make check-handshake-proof`` (wait bound), ``+test=resets``
+   * - R26
+     - An acknowledge that the watch dropped rises again on a down request
+       that is already over, and releases a later ``clk`` reset before the
+       slave has seen it. A request raised meanwhile is performed after its
+       transfer ended and the next transfer gets its read data. Found by the
+       formal check.
+     - serious
+     - No reset drops the acknowledge. It follows the down request and the
+       ready flag alone.
+     - ``make check-handshake-proof`` (safety proof)
+   * - R27
+     - A down request withdrawn by a new ``rst_n`` pulse is still
+       acknowledged, and the acknowledge in flight releases the next down
+       request. Found by the formal check.
+     - serious
+     - The down request rises only after the synchronizer has released and
+       is never withdrawn before the release.
+     - ``make check-handshake-proof`` (safety proof)
+   * - R28
+     - The wait bound was stated too low, the worst case was misnamed, and a
+       reset of one edge was missed.
+     - minor
+     - The bound is 48 edges of the slower clock after P0 or after ``rst_n``
+       is released, derived in section 11.8 of the specification.
+     - ``make check-handshake-proof`` (wait bound at three ratios),
+       ``FIGURE max_wait_edges`` of every bench run
+   * - R29
+     - An APB master that misses a short ``presetn`` pulse keeps the
+       abandoned transfer on the bus, and the slave performs it again.
+     - minor
+     - The specification and the integration notes require the master to be
+       reset by ``presetn`` and to start no transfer before the fourth
+       ``pclk`` edge after it rises.
+     - Danderyd-NPML Integration Notes, section 5.4
+   * - R30
+     - A master that starts a transfer at the first ``pclk`` edge after a
+       ``presetn`` pulse shorter than one period, before the slave has taken
+       that reset, sees its write performed twice, or a read answered with
+       the abandoned write's response. Found by the testbench.
+     - serious
+     - The master must be reset by ``presetn`` and start no transfer before
+       the fourth ``pclk`` edge after it rises (specification, section 7.2).
+     - The testbench's master keeps this rule in every run. The case itself
+       stays outside the conditions of use and is not run in the sign-off.

@@ -323,12 +323,19 @@ be timed in the chip with the Liberty models of section 8.
 5.3  Clock ratio
 ----------------
 
-The two clocks are asynchronous and need no phase relation. The core reset
-stretch and the wait for the core to be ready need a ``pclk`` period of 3 to
-14 ``clk`` periods (Danderyd-NPML Specification, section 7.2), and the
-specified clocks give 10. A chip that slows ``clk`` alone, for example in a
-power mode, must stay within this range, because outside it a short ``rst_n``
-pulse can leave an APB transfer waiting for good.
+The two clocks are asynchronous and need no phase relation. Release 1.1 holds
+for a ``pclk`` period from 1/8 of the ``clk`` period up to 64 ``clk`` periods,
+with either reset pulsed for any width (Danderyd-NPML Specification, section
+7.2), and the specified clocks give 10. A chip that slows ``clk`` alone in a
+power mode, or runs ``pclk`` from a slower bus, can do so within this range.
+Every APB transfer then ends within 48 edges of the slower clock after its
+setup phase, or after ``rst_n`` is released if it is asserted during the
+transfer.
+
+Release 1.0 needed a ``pclk`` period of 3 to 14 ``clk`` periods, because its
+``clk`` reset stretch and its wait for the core to be ready were timed.
+Outside that range a short ``rst_n`` pulse could leave an APB transfer waiting
+for good. A chip that keeps 1.0 must stay within that range.
 
 5.4  Resets
 -----------
@@ -338,12 +345,22 @@ The reset scheme is specified in the Danderyd-NPML Specification, section
 and 8. The chip must do the following.
 
 * Keep ``clk`` and ``pclk`` running while either reset is asserted, because
-  the registers take their reset on clock edges.
+  the registers take their reset on clock edges. In release 1.1 the ``clk``
+  reset also ends only after the APB slave has acknowledged it, which needs
+  ``pclk`` running.
+* Assert both resets together at power-up. Silicon needs no minimum width, but
+  a four-state simulation of the chip needs them held for five periods of
+  each clock.
+* Reset the APB master with ``presetn`` too. It must abandon a transfer in
+  flight when ``presetn`` falls and start none before the fourth ``pclk``
+  edge after ``presetn`` rises, because the slave gives an abandoned transfer
+  no response and performs it once or not at all.
 * Drive ``rst_n`` and ``presetn`` straight from the chip's reset sources. Each
   can be asserted asynchronously and for any width, and the block synchronizes
   its release, so no synchronizer is needed in front of it.
 * Hold ``scan_en`` and ``test_mode`` at 0 in functional operation, because
-  ``test_mode`` bypasses the reset synchronizers.
+  ``test_mode`` bypasses the reset synchronizers. In test, start no APB
+  transfer within eight periods of the slower clock after either reset ends.
 * Let firmware wait for the core after a ``clk`` reset, as the Danderyd-NPML
   Interface, section 8, describes, and load a context before it enables
   adaptation.

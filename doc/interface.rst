@@ -65,10 +65,10 @@ A sample group is taken at each ``clk`` edge at which ``smp_valid`` is high,
 and a decision group at each edge at which ``dec_valid`` is high. There is no
 backpressure. The decision group taken at edge t belongs to the sample group
 taken at edge t - ``DECISION_DELAY``. Edges are counted from edge 0, the first
-edge at which the synchronized ``clk`` reset is inactive. It is the 68th
-``clk`` edge after ``rst_n`` rises, or the 69th when ``rst_n`` rises close to an
-edge, because the reset is stretched beyond the ``pclk`` watch of ``rst_n``
-(Danderyd-NPML Specification, section 7.2).
+edge at which the synchronized ``clk`` reset is inactive. It is the fifth
+``clk`` edge after ``rst_n`` rises, or the sixth when ``rst_n`` rises close to
+an edge (Danderyd-NPML Specification, section 7.2). In release 1.0, which
+stretched the reset, it was the 68th or the 69th.
 
 ==============================================  ========================================================
 Case                                            Outcome
@@ -129,32 +129,37 @@ starts a transfer at the ``pclk`` edge that samples its setup phase (P0), and
 
 The ID register is served in the ``pclk`` domain. Each other access crosses to
 the ``clk`` domain through the request and acknowledge handshake. At P0 the
-slave captures the address, write flag and data and raises its request, which
-it holds until the acknowledge returns. The ``clk`` side performs the access
-at edge A, the first ``clk`` edge at which the synchronized request is high,
-its acknowledge is low and the request has been seen low since the ``clk``
-reset ended. All effects of the access take place at A, and a read returns the
-value held before A. The timing of a transfer is given below.
+slave captures the address, write flag and data and raises its request. The
+``clk`` side performs the access at edge A, the first ``clk`` edge at which
+it is out of reset, the synchronized request is high, its acknowledge is low
+and the request has been seen low since the ``clk`` reset ended. All effects
+of the access take place at A, and a read returns the value held before A.
+The timing of a transfer in release 1.1 is given below.
 
 ===============================  ==========================================================================
 Step                             Edge
 ===============================  ==========================================================================
 ID access, or any access while   ``apb_pready`` high after P0, transfer ends at P1 (no wait state)
-the ``clk`` domain is in reset
-request raised                   P0, or the first later P edge at which the previous acknowledge is seen low
-                                 and the ``clk`` side is seen ready after its reset
+the watch shows ``rst_n``
+request raised                   P0, or the first later P edge at which the previous acknowledge and the
+                                 ``clk`` side's down request are seen low and its ready flag high
 access performed (A)             fourth ``clk`` edge after the request rises, fifth with a late synchronizer
 acknowledge raised               A, or A + 1 for a STATUS write
-``apb_pready`` raised            sixth P edge after the acknowledge rises, request dropped at the same edge
+``apb_pready`` raised            fourth P edge after the acknowledge rises, request dropped at the same edge
 transfer ends                    the next P edge
 acknowledge dropped              fourth ``clk`` edge after the request falls
-next request allowed             third P edge after the acknowledge falls
+next request allowed             fourth P edge after the acknowledge falls
 ===============================  ==========================================================================
 
-A transfer to any register but ID thus ends after six wait states when the
-handshake is idle. The slave waits two P edges beyond the acknowledge because
-its watch of ``rst_n`` reports a ``clk`` reset two edges late (section 8). A transfer that follows another at once waits for the
-previous acknowledge to be seen low, which adds two or three wait states.
+A transfer to any register but ID thus ends after four wait states when the
+handshake is idle and the clocks run at their specified periods. A transfer
+that follows another at once waits for the previous acknowledge to be seen
+low, which adds two or three wait states. At any ratio of the clocks every
+transfer ends within 48 edges of the slower clock after P0, or after
+``rst_n`` is released if it is asserted during the transfer (Danderyd-NPML
+Specification, sections 7.2 and 11.8). Release 1.0 raised ``apb_pready`` two
+P edges later, at the sixth P edge after the acknowledge, so that its watch of
+``rst_n`` could report a ``clk`` reset first.
 
 A transfer ends with ``apb_pslverr`` and changes nothing in the cases below. A
 read that ends in error returns 0.
@@ -164,7 +169,8 @@ read that ends in error returns 0.
 * A write value is out of range (DELAY, STEP, MAP, MAE field).
 * The register refuses the access in the present state (section 5).
 * The write goes to ID.
-* The ``clk`` domain is in reset (section 8).
+* The watch shows ``rst_n`` asserted, or a ``clk`` reset met the request
+  before the access was performed (section 8).
 
 
 5  Registers
@@ -423,11 +429,14 @@ given below.
    * - ID access during any other activity
      - served in ``pclk`` with no wait state
 
-The effect of the resets on APB transfers is given below. An access that ends
-in error because of a ``clk`` reset has taken effect only if the ``clk`` side
-reached its edge A before the reset, and the reset then clears all registers
-it could have written. Only the context store keeps such an effect, as a SAVE
-that the reset cut short (section 7).
+The effect of the resets on APB transfers in release 1.1 is given below. It
+holds for a ``pclk`` period from 1/8 of the ``clk`` period up to 64 ``clk``
+periods (Danderyd-NPML Specification, section 7.2). An access that ends
+without error was performed exactly once at A. An access that ends in error
+because of a ``clk`` reset was performed once or not at all, and never after
+its transfer ended. If it was performed, then before the reset, which clears
+all registers that it could have written. Only the context store keeps such
+an effect, as a SAVE that the reset cut short (section 7).
 
 .. list-table::
    :header-rows: 1
@@ -435,30 +444,41 @@ that the reset cut short (section 7).
 
    * - Case
      - Outcome
-   * - access while ``rst_n`` is asserted
-     - ID served, any other access ends at P1 with ``apb_pslverr``
-   * - access in flight when ``rst_n`` is asserted
-     - ``apb_pready`` and ``apb_pslverr`` raised at the third P edge after the
-       assertion (fourth when ``rst_n`` falls close to an edge), read data 0
-   * - access that ends without error
-     - ``rst_n`` stayed high until at least the second P edge before
-       ``apb_pready`` rose, so the access took effect at A before any ``clk``
-       reset
-   * - access started before the watch shows a short ``rst_n`` pulse
-     - ends with ``apb_pslverr`` when the watch rises, and is never taken by
-       the ``clk`` side, which stays in reset 63 cycles beyond the pulse
-   * - first access after ``rst_n`` is released
-     - ends with ``apb_pslverr`` while the watch still shows the reset (up to
-       the fourth P edge after ``rst_n`` rises), then waits with
-       ``apb_pready`` low until the ``clk`` side is seen ready, about 11 P
-       edges after ``rst_n`` rises, and proceeds normally
+   * - access while the watch shows ``rst_n`` asserted
+     - ID served, any other access ends at P1 with ``apb_pslverr``. The watch
+       shows the reset from the second or third P edge after ``rst_n`` falls
+       to the fourth or fifth after it rises.
+   * - request raised, and a ``clk`` reset before A
+     - ends with ``apb_pslverr``, read data 0, at the P edge at which the
+       ``clk`` side's down request is seen, after ``rst_n`` is released
+   * - request performed at A, then a ``clk`` reset
+     - ends normally with the response of A if the acknowledge is seen first,
+       else with ``apb_pslverr`` when the down request is seen
+   * - access whose setup comes after the watch falls while the slave still
+       sees the ready flag from before the reset
+     - raised, never performed, and ends with ``apb_pslverr`` when the down
+       request is seen
+   * - first access after the ``clk`` reset is released
+     - waits with ``apb_pready`` low until the down request is seen low and
+       the ready flag high, then proceeds normally
    * - access while ``presetn`` is asserted
      - no transfer completes
-   * - access in flight when ``presetn`` is asserted
-     - abandoned, done once or not at all in the ``clk`` domain
+   * - request open when ``presetn`` is asserted
+     - abandoned without a response, and performed once or not at all. The
+       slave holds the request, its address and its data until it sees the
+       acknowledge or the down request.
    * - first access after ``presetn`` is released
-     - accepted after about three more wait states, while the slave waits to
-       see the acknowledge low
+     - waits until any abandoned request is finished, the acknowledge and
+       the down request are seen low and the ready flag high, then proceeds
+       normally
+
+The ``clk`` reset lasts from the second or third ``clk`` edge after ``rst_n``
+falls until the slave has acknowledged it and the synchronizer has released,
+at the earliest nine ``clk`` edges and five P edges after ``rst_n`` rises.
+Release 1.0 needed a ``pclk`` period of 3 to 14 ``clk`` periods. In it an
+access in flight ended with ``apb_pslverr`` when the watch rose, and the
+``clk`` reset was held 63 cycles beyond a short pulse so that such an access
+was never performed after the reset.
 
 
 9  Test Ports
@@ -469,4 +489,7 @@ mode both are 1, both clocks run at 10 ns and the 16 chains shift from
 ``scan_in`` to ``scan_out``, chain 15 on ``pclk`` and the others on ``clk``.
 ``test_mode`` bypasses all three reset synchronizers (``rst_n`` into ``clk``,
 ``presetn`` into ``pclk``, and the ``pclk`` side's watch of ``rst_n``), so both
-resets act directly.
+resets act directly. The tester must hold each reset for at least one period of
+each clock, and in release 1.1 must start no APB transfer within eight periods
+of the slower clock after either reset ends (Danderyd-NPML Specification,
+section 7.2).

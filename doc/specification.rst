@@ -343,57 +343,112 @@ register with a reset value takes it. Both clocks must therefore run during
 reset. The ``presetn`` reset holds until the fourth ``pclk`` edge after the
 port rises.
 
-The ``pclk`` side watches ``rst_n`` through a separate reset synchronizer of the
-same form, so it sees a ``clk`` reset pulse of any width, two ``pclk`` edges
-after the synchronizer catches it. While the watch shows the ``clk`` domain in
-reset, the slave ends each access but ID with an error and raises no request.
-The slave ends a transfer two ``pclk`` edges after it sees the acknowledge, so
-that a ``clk`` reset that came before the acknowledge still ends the transfer
-in error.
+Release 1.1 orders the two domains by handshake, so the scheme holds for a
+``pclk`` period from 1/8 of the ``clk`` period up to 64 ``clk`` periods, with
+either reset pulsed for any width and at any phase. The ``clk`` reset does not
+end when its synchronizer releases. It is held until the APB slave has
+acknowledged it, through a four-phase exchange of two levels, each of which
+passes a three-flop synchronizer. Once the synchronizer has released, the
+``clk`` side raises its down request if it sees the acknowledge low. The
+acknowledge is high while the slave sees the down request high and the ready
+flag (below) low. The ``clk`` side releases its reset and drops the down
+request at the edge at which it sees the acknowledge high, and the
+acknowledge falls when the slave sees the down request low. The down request
+is never withdrawn before the release, and no reset drops the acknowledge, so
+every acknowledge answers a down request that the slave has seen. A second
+``rst_n`` pulse that comes while a down request is up joins the same reset.
 
-Because the watch reports late, the ``clk`` reset must outlast it. A counter
-holds the ``clk`` reset for 63 more ``clk`` cycles after the synchronizer
-releases, however short the ``rst_n`` pulse. Otherwise a short pulse could end
-before the watch showed it, and a request raised in between would be taken
-after the reset and still end in error. The watch asserts at most four
-``pclk`` edges (40 ns) after the pulse, and the slave drops such a request at
-that edge, while the ``clk`` reset lasts at least 67 ns, so about 25 ns remain
-for the request to fall in ``clk``. The ready flag, in turn, falls three
-``clk`` cycles after the pulse and must be seen in ``pclk`` before the watch
-has been low for one edge. The scheme therefore needs a ``pclk`` period of 3
-to 14 ``clk`` periods, and the specified clocks give 10. With ``clk`` slower
-than that (25 ns against 10 ns was tried), a ``rst_n`` pulse of a few
-nanoseconds can leave a transfer waiting for good. Edge 0 is the 68th ``clk`` edge after
-``rst_n`` rises, or the 69th when it rises close to an edge. The request synchronizer in ``clk`` and the
-acknowledge synchronizer in ``pclk`` both reset to 1. After either reset a side
-therefore waits until it has seen the other side's signal low, and the ``clk``
-side also needs the request to have been low since its reset ended. That
-seen-low flag passes a three-flop synchronizer into ``pclk``, and a transfer
-waits for it, and for the watch to have been low for one edge, before the slave
-raises its request. No request is then raised that the ``clk`` side would
-ignore, also while the stretched ``clk`` reset outlasts the watch. No access
-is lost or repeated unseen this way, and no port accepts a transfer while the
-logic behind it is in reset.
+The request synchronizer in ``clk`` resets to 1. The ``clk`` side sets a ready
+flag once it has seen the request low after its reset, and performs an access
+at edge A only out of reset and with the ready flag set. The slave raises a
+request only when it sees the acknowledge of the last access and the down
+request low and the ready flag high. A raised request ends when the slave sees
+the acknowledge, with the response of the access, or when it sees the down
+request high, with ``apb_pslverr``. In the second case the ``clk`` side is held
+in its reset until after the request has fallen, and the tail of the request
+joins the ones that the reset left in the synchronizer. The request is
+therefore never performed after its transfer ended, and no part of it is left
+when the ready flag rises. A request that ``rst_n`` meets before A ends only
+after ``rst_n`` is released, when the down request is seen. The ``clk``
+response (read data and error flag) is loaded at A and has no reset, because
+the slave can still see an acknowledge that a reset has just cleared, and must
+then take the response of the access that was performed.
+
+The ``pclk`` side also watches ``rst_n`` through a third reset synchronizer of
+the same form. While the watch shows ``rst_n`` asserted, the slave ends every
+access but ID with an error in its first access cycle and raises no request.
+The watch does not end a raised request, because with a fast ``pclk`` the
+``clk`` side could still perform it before its reset is taken. A request
+raised while the slave still sees the ready flag from before a ``clk`` reset
+is held by that reset in the synchronizer, never performed, and ends in error
+when the down request is seen.
+
+The request, its address, write flag and data, and the acknowledge, down and
+ready synchronizers in ``pclk`` have no ``pclk`` reset, because a request
+dropped at once by ``presetn`` could still be travelling through the ``clk``
+synchronizer when the next one rises. A request open at a ``pclk`` reset is
+abandoned instead. The slave drops it without a response once it sees the
+acknowledge or the down request high, and serves no access before. The APB
+master must be reset by ``presetn`` too. It abandons a transfer in progress
+when ``presetn`` falls and starts none before the fourth ``pclk`` edge after
+``presetn`` rises, because the slave takes its reset only at the second or
+third edge after the fall and holds it until the fourth after the rise. A
+``presetn`` held low does not hold the ``clk`` reset, because the acknowledge
+of a ``clk`` reset does not depend on it. At power-up both resets must be
+asserted together. In silicon any width serves. In a four-state simulation
+they must be held for at least five periods of each clock added together, so
+that the down request, held low while ``rst_n`` is asserted, clears the unknown
+acknowledge and request.
+
+An access therefore never takes effect while the ``clk`` domain is in reset,
+never twice and never after its transfer ended. An access that ends without
+error was performed exactly once at A, with its own address and data, although
+a later ``clk`` reset can clear its effect. One that ends in error because of a
+``clk`` reset was performed once or not at all, and if it was performed, then
+before that reset, which clears all registers it could have written. Every
+transfer ends within 48 edges of the slower clock after P0, the ``pclk`` edge
+that samples its setup phase, or after ``rst_n`` is released if it is asserted
+during the transfer (section 11.8).
+
+In ``test_mode`` the three reset synchronizers are bypassed, and the ``clk``
+reset and the watch are taken from the ports. The held reset then still
+resets the request synchronizer, the ready flag and the acknowledge, so the
+handshake works as in ``func``. The tester must hold each reset for at least
+one period of each clock, and must start no APB transfer within eight periods
+of the slower clock after either reset ends.
+
+Release 1.0 ordered the domains by time. It held the ``clk`` reset 63 more
+``clk`` cycles after its synchronizer released, so that the watch saw a short
+pulse before the ``clk`` side left its reset, ended a raised request when the
+watch rose, ended a transfer two ``pclk`` edges after it saw the acknowledge,
+and raised a request only one edge after the watch fell. This needed a
+``pclk`` period of 3 to 14 ``clk`` periods. Outside that range a ``rst_n``
+pulse of a few nanoseconds could leave a transfer waiting for good, as was
+seen with ``clk`` at 25 ns. Edge 0 was the 68th ``clk`` edge after ``rst_n``
+rose. In 1.1 it follows the release of the handshake, at the earliest about
+ten ``clk`` edges and five ``pclk`` edges after ``rst_n`` rises.
 
 The effect of each reset asserted alone is given below.
 
 ==========================  =============================================  ==============================================
 Item                        ``rst_n`` alone                                ``presetn`` alone
 ==========================  =============================================  ==============================================
-Registers reset             configuration, map, rows, target, status,      APB slave, request flop, ``prdata``,
-                            counters, pipeline, lane history, history      ``pready``, ``pslverr``, ``irq`` synchronizer
+Registers reset             configuration, map, rows, target, status,      ``prdata``, ``pready``, ``pslverr``, the
+                            counters, pipeline, lane history, history      acknowledge, ready and ``irq`` synchronizers
                             valid line, slot counter
 Kept                        SRAM contents (context store and history       all of the ``clk`` domain, which goes on
-                            buffer data)                                   adapting
+                            buffer data), ``clk`` read data and error      adapting, and an open request until its echo
+                            flag                                           is seen
 Samples and decisions       ignored while in reset, silent drops for the   unaffected
                             first D edges after release
 Update bus                  all zero while in reset                        unaffected
-APB                         ID served, any other access ends in its        no transfer completes while in reset
-                            first access cycle with ``apb_pslverr``
-Access in flight            ends with ``apb_pslverr`` within four edges    abandoned, and has taken effect once or not at
-                                                                           all in the ``clk`` domain
-``irq``                     falls, as the status is cleared                low while in reset, then follows the ``clk``-side
-                                                                           level again
+APB                         ID served, any other access ends in its first  no transfer completes while in reset
+                            access cycle with ``apb_pslverr``
+Access in flight            ends with ``apb_pslverr`` if the ``clk`` side  abandoned without a response, and has taken
+                            had not performed it, else normally or with    effect once or not at all in the ``clk``
+                            ``apb_pslverr``                                domain
+``irq``                     falls, as the status is cleared                low while in reset, then follows the
+                                                                           ``clk``-side level again
 ==========================  =============================================  ==============================================
 
 After a ``clk`` reset the rows and the target are zero, so firmware reloads a
@@ -626,6 +681,37 @@ The Liberty views of the five macros are typical only (0.7 V, 25 C). Every
 figure that rests on them is an estimate. This covers the read access time of
 218 ps and the setup time of 50 ps used for the paths into and out of the
 macros, and the macro power behind the IR-drop analysis.
+
+11.8  APB wait bound
+--------------------
+
+The bound of section 7.2 is derived with Tc and Tp the ``clk`` and ``pclk``
+periods. Every crossing is counted at its late edge, since the first flop of a
+synchronizer can resolve one edge late, and the transfer is a STATUS write,
+whose acknowledge comes one edge after A. The paths that set it are listed
+below, in edges of the slower clock.
+
+=====================================================  ==================  =========  =======  ==========
+Path                                                   From P0 or rst_n    Tp = Tc/8  Tp = Tc  Tp = 64 Tc
+=====================================================  ==================  =========  =======  ==========
+transfer that follows another at once                  11 Tc + 9 Tp        13         20       10
+first transfer after ``rst_n`` is released             22 Tc + 17 Tp       25         39       18
+first transfer after a ``presetn`` that abandoned one  17 Tc + 14 Tp       19         31       15
+=====================================================  ==================  =========  =======  ==========
+
+For the second path ``rst_n`` rises at u. The synchronizer releases by
+u + 5 Tc, the down request rises by u + 6 Tc and is seen by u + 6 Tc + 5 Tp,
+and the acknowledge follows one ``pclk`` edge later. It is seen in ``clk``
+five edges later, at the release, and the ready flag is set by u + 16 Tc + 6 Tp,
+once the request synchronizer has shown the request low. The slave sees it
+five edges later and raises the request, A follows within five ``clk`` edges
+and the STATUS acknowledge one edge later, and the transfer ends one ``pclk``
+edge after ``apb_pready``, which rises five ``pclk`` edges after the
+acknowledge. At equal periods this is 39 edges, and the bound of 48 keeps a
+margin for the paths in which the two resets meet. The bench prints the
+longest wait of each run as ``FIGURE max_wait_edges``, and the formal check of
+the handshake proves the bound at three fixed ratios (Danderyd-NPML Design
+Review, section 3).
 
 
 12  Sign-off Targets
