@@ -115,16 +115,17 @@ eco1-frozen: $(ECO1)/frozen.toml
 # Hand-off views, own checks and views in a top
 # ----------------------------------------------------------------------------
 
-ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) DESIGN=$(ECO1)/design.json
+# The layout stands as make eco1 left it, so the flow's earlier stages are
+# never asked for in the ECO's build folder.
+ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) DESIGN=$(ECO1)/design.json -o $(ECO1)/9_route.odb \
+            TESTS=$(ECO1_SRC)/tests BENCH_MODEL=$(ECO1_SRC)/model/npml_model.sv BENCH_TB=$(ECO1_SRC)/tb/npml_tb.sv
 
 .PHONY: eco1-handoff eco1-checks eco1-check-views
 eco1-handoff: eco1 $(ECO1)/frozen.toml
 	@$(ECO1_MAKE) handoff
 
 eco1-checks: $(ECO1)/design.json
-	@$(ECO1_MAKE) TESTS=$(ECO1_SRC)/tests BENCH_MODEL=$(ECO1_SRC)/model/npml_model.sv \
-	    BENCH_TB=$(ECO1_SRC)/tb/npml_tb.sv SCAN_NETLIST=$(ECO1)/final/npml.v \
-	    CHECK_DEF=$(ECO1)/final/npml.def checks
+	@$(ECO1_MAKE) SCAN_NETLIST=$(ECO1)/final/npml.v CHECK_DEF=$(ECO1)/final/npml.def checks
 
 eco1-check-views:
 	@$(ECO1_MAKE) check-views
