@@ -28,3 +28,8 @@ simulate_cells  = $(SIMULATE) -nospecify --top $(1) $(2)
 # The same, with the toggle counts of the nets under SCOPE written to FILE as
 # SAIF: $(call simulate_activity,TOP,FILES,SCOPE,FILE)
 simulate_activity = $(SIMULATE) -nospecify --activity $(4) --activity-scope $(3) --top $(1) $(2)
+
+# The same with every register of MODULE from a random two-state start:
+# $(call simulate_activity_random,TOP,FILES,SCOPE,FILE,MODULE,SEED)
+simulate_activity_random = $(SIMULATE) -nospecify --two-state=random:$(6) --two-state-module $(5) \
+                           --activity $(4) --activity-scope $(3) --top $(1) $(2)
