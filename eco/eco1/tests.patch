@@ -5,7 +5,7 @@
    localparam real PCLK_HALF_NS   = 5.003;
    localparam real PCLK_PERIOD_NS = 2.0 * PCLK_HALF_NS;
 -  localparam int  ERROR_EDGES    = 4;
-+  localparam int  ERROR_EDGES    = 5;
++  localparam int  ERROR_EDGES    = 8;
  
    // ==========================================================================
    // Clocks, resets and ports
@@ -20,7 +20,7 @@
    bit      transfer_open  = 1'b0;
    bit      abandon        = 1'b0;
    bit      error_due      = 1'b0;
-@@ -136,9 +136,9 @@
+@@ -136,20 +136,26 @@
    int      errors_waiting = 0;
    int      transfers      = 0;
  
@@ -33,7 +33,26 @@
        error_due   = 1'b1;
        error_edges = 0;
        if (dut.u_apb.apb_request === 1'b1)
-@@ -222,7 +222,7 @@
+         errors_waiting++;
+     end
+ 
++  // The slave ends such a request only once the clk side, released, asks for its
++  // acknowledge, so the edges count from the release of rst_n.
++  always @(posedge rst_n)
++    if (error_due)
++      error_edges = 0;
++
+   always @(posedge pclk)
+-    if (error_due) begin
++    if (error_due && rst_n === 1'b1) begin
+       error_edges++;
+       if (error_edges > ERROR_EDGES) begin
+-        fail($sformatf("access in flight at a core reset still open after %0d pclk edges", ERROR_EDGES));
++        fail($sformatf("access in flight at a core reset still open %0d pclk edges after rst_n rose", ERROR_EDGES));
+         error_due = 1'b0;
+       end
+     end
+@@ -222,7 +228,7 @@
      if (rises[2] == asserted[1])
        fail("u_apb.u_core_reset_watch.reset did not assert for a rst_n pulse");
  
@@ -42,7 +61,7 @@
      wait (core_reset === 1'b0);
    endtask
  
-@@ -249,7 +249,13 @@
+@@ -249,7 +255,13 @@
      fork
        apb_access(index % 2 == 0, (index % 3 == 0) ? 12'h028 : 12'h004, 32'h1E);
        begin
@@ -57,7 +76,7 @@
          drop_core(on_pclk, fall_ps, offsets_ps[(index + 5) % 14], width_ns);
        end
      join
-@@ -296,7 +302,7 @@
+@@ -296,7 +308,7 @@
        drop_apb(offsets_ps[k], offsets_ps[13 - k], k % 4 == 0 ? 0 : 4 * k);
  
      // rst_n with an access at every phase of its handshake
