@@ -200,8 +200,9 @@ cases through it at the ratio extremes, with pulses of any width and
 synchronizers resolving one edge late, and the later ones also coded its rules
 as a cycle simulation. Five rounds were needed, and the formal check of the
 handshake (``make check-handshake-proof``) found two more faults after the
-fifth. The findings are listed below, each with the scheme it was found in
-and the fix now in the specification.
+fifth. The sign-off's gate-level runs then found one more (R31). The findings
+are listed below, each with the scheme it was found in and the fix now in the
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -343,3 +344,19 @@ and the fix now in the specification.
        the fourth ``pclk`` edge after it rises (specification, section 7.2).
      - The testbench's master keeps this rule in every run. The case itself
        stays outside the conditions of use and is not run in the sign-off.
+   * - R31
+     - Netlist simulations from random register states differ from the
+       model after power-up. A down request that powers up high is
+       acknowledged during the reset and is never withdrawn, so the first
+       release comes one exchange earlier than from a low one, and the first
+       transfers end at other edges. Found by the sign-off's gate-level runs
+       of the ECO's netlists: 22 of 24 runs failed on ``apb_pready``,
+       ``upd_valid`` or ``upd_target``, each from the three random starts
+       and none from all ones.
+     - minor
+     - The down request falls on its acknowledge also while the port holds
+       the reset, and the release needs a new exchange. Both resets are held
+       for twelve periods of each clock at power-up, within which the
+       handshake settles from any state (specification, section 7.2).
+     - The sign-off's gate-level runs (three random starts and all ones),
+       ``make check-handshake-proof``

@@ -348,9 +348,13 @@ and 8. The chip must do the following.
   the registers take their reset on clock edges. In release 1.1 the ``clk``
   reset also ends only after the APB slave has acknowledged it, which needs
   ``pclk`` running.
-* Assert both resets together at power-up. Silicon needs no minimum width, but
-  a four-state simulation of the chip needs them held for five periods of
-  each clock.
+* Assert both resets together at power-up and hold them for at least twelve
+  periods of each clock added together. The reset handshake then settles
+  from any power-up state, and the first release takes one full exchange. A
+  shorter power-up reset is safe, but the first transfers can then end a few
+  edges earlier or later than in the block's model. Simulations of the
+  block's netlist must start its registers from random two-state values,
+  because in four states the handshake's loop keeps its power-up value.
 * Reset the APB master with ``presetn`` too. It must abandon a transfer in
   flight when ``presetn`` falls and start none before the fourth ``pclk``
   edge after ``presetn`` rises, because the slave gives an abandoned transfer

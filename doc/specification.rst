@@ -351,12 +351,14 @@ acknowledged it, through a four-phase exchange of two levels, each of which
 passes a three-flop synchronizer. Once the synchronizer has released, the
 ``clk`` side raises its down request if it sees the acknowledge low. The
 acknowledge is high while the slave sees the down request high and the ready
-flag (below) low. The ``clk`` side releases its reset and drops the down
-request at the edge at which it sees the acknowledge high, and the
-acknowledge falls when the slave sees the down request low. The down request
-is never withdrawn before the release, and no reset drops the acknowledge, so
-every acknowledge answers a down request that the slave has seen. A second
-``rst_n`` pulse that comes while a down request is up joins the same reset.
+flag (below) low. The ``clk`` side drops the down request at the edge at which
+it sees the acknowledge high, and releases its reset at that edge unless its
+synchronizer shows ``rst_n`` asserted again. The acknowledge falls when the
+slave sees the down request low. The down request is never withdrawn before
+its acknowledge, and no reset drops the acknowledge, so every acknowledge
+answers a down request that the slave has seen. A second ``rst_n`` pulse that
+comes while a down request is up lets that exchange finish in reset, and its
+own release takes a new exchange.
 
 The request synchronizer in ``clk`` resets to 1. The ``clk`` side sets a ready
 flag once it has seen the request low after its reset, and performs an access
@@ -395,10 +397,16 @@ when ``presetn`` falls and starts none before the fourth ``pclk`` edge after
 third edge after the fall and holds it until the fourth after the rise. A
 ``presetn`` held low does not hold the ``clk`` reset, because the acknowledge
 of a ``clk`` reset does not depend on it. At power-up both resets must be
-asserted together. In silicon any width serves. In a four-state simulation
-they must be held for at least five periods of each clock added together, so
-that the down request, held low while ``rst_n`` is asserted, clears the unknown
-acknowledge and request.
+asserted together and held for at least twelve periods of each clock added
+together (12 Tc + 12 Tp, with Tc and Tp the ``clk`` and ``pclk`` periods).
+From any state of the registers a down request left
+high then finishes its exchange in reset, and the down request, the
+acknowledge and their synchronizers are low within 10 Tc + 8 Tp, so every
+power-up ends in the same state and its release takes one full exchange. A
+shorter power-up reset is safe too, but its release can come one exchange
+earlier. A four-state simulation of the netlist keeps the unknown value of
+power-up in the loop of the down request and the acknowledge, so simulations
+of the netlist start the registers from random two-state values.
 
 An access therefore never takes effect while the ``clk`` domain is in reset,
 never twice and never after its transfer ended. An access that ends without

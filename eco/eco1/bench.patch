@@ -286,14 +286,14 @@
      presetn = 1'b1;
    endtask
  
-+  // The four-state simulation needs both resets held for five periods of each clock together
-+  // before the down request has cleared the unknown acknowledge and request, so both are held
-+  // for six.
++  // From an unknown state the down request and its acknowledge settle within ten periods of
++  // each clock together, so that every power-up ends in the same exchange, and both resets
++  // are held for twelve.
    task automatic reset_all();
 +    real held_until;
      rst_n   = 1'b0;
      presetn = 1'b0;
-+    held_until = $realtime + 6.0 * (2.0 * pclk_half_ns + period_ns);
++    held_until = $realtime + 12.0 * (2.0 * pclk_half_ns + period_ns);
      wait_pclk(3);
      // a slow clk takes its reset only after the fourth pclk edge
      wait (model.core_reset === 1'b1);

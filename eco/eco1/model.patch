@@ -8,7 +8,7 @@
 -  localparam logic [5:0] RESET_STRETCH = 6'd63;
 +  // The clk reset is held after the port releases until the slave has acknowledged it. The
 +  // down request rises once the port has released and the acknowledge is seen low, and falls
-+  // only with the release, which needs the acknowledge seen high.
++  // when the acknowledge is seen high, which is the release unless the port shows the reset.
 +  logic       core_down_ack;
 +  logic [2:0] down_ack_sync;
 +  logic       core_held;
@@ -26,7 +26,7 @@
 +    down_ack_sync <= {down_ack_sync[1:0], core_down_ack};
 +    core_held     <= core_reset_hold[1] || (core_held && !core_release);
 +    if (core_down_request)
-+      core_down_request <= !core_release;
++      core_down_request <= !down_ack_sync[2];
 +    else
 +      core_down_request <= core_held && !core_reset_hold[1] && !down_ack_sync[2];
 +  end

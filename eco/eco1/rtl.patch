@@ -338,17 +338,19 @@
      output wire reset
  );
  
-@@ -52,11 +58,59 @@
+@@ -52,11 +58,61 @@
          end
      endgenerate
  
 +    // HANDSHAKE holds the reset after the port releases until another domain
 +    // has acknowledged it. down is a four-phase request to that domain: it
 +    // rises once the port has released and the acknowledge is seen low, and
-+    // falls only with the release, which needs the acknowledge seen high. A
-+    // request once raised is never withdrawn, because an acknowledge of it
-+    // may already be on its way. Held low while the port shows the reset, it
-+    // is also known after power-up.
++    // falls when the acknowledge is seen high, which releases the reset
++    // unless the port shows it again. A request once raised is never
++    // withdrawn, because an acknowledge of it may already be on its way. It
++    // also completes while the port holds the reset, so that a request left
++    // high at power-up clears before the release, and every release takes
++    // one full exchange.
 +    wire holding;
 +
 +    generate
@@ -374,7 +376,7 @@
 +                reset_held <= hold[1] | (reset_held & !release_now);
 +
 +                if (down_request)
-+                    down_request <= !release_now;
++                    down_request <= !down_ack_seen;
 +                else
 +                    down_request <= reset_held & !hold[1] & !down_ack_seen;
 +            end

@@ -1,3 +1,14 @@
+--- a/tests/fourstate_tb.sv
++++ b/tests/fourstate_tb.sv
+@@ -142,7 +142,7 @@
+   // Sequence and checks
+   // ==========================================================================
+ 
+-  int  cycles_in_reset = 40;
++  int  cycles_in_reset = 140;
+   int  cycles_after    = 300;
+   int  checked         = 0;
+   int  bad_cycles [GROUPS];
 --- a/tests/reset_edge_tb.sv
 +++ b/tests/reset_edge_tb.sv
 @@ -9,7 +9,7 @@
