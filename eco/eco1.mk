@@ -116,9 +116,13 @@ eco1-frozen: $(ECO1)/frozen.toml
 # ----------------------------------------------------------------------------
 
 # The layout stands as make eco1 left it, so the flow's earlier stages are
-# never asked for in the ECO's build folder.
+# never asked for in the ECO's build folder. The workload's activity comes
+# from a random two-state start of the netlist's registers, because in four
+# states the loop of the reset handshake through both domains keeps the
+# gates' unknowns after power-up, which the RTL's four-state run does not.
 ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) DESIGN=$(ECO1)/design.json -o $(ECO1)/9_route.odb \
-            TESTS=$(ECO1_SRC)/tests BENCH_MODEL=$(ECO1_SRC)/model/npml_model.sv BENCH_TB=$(ECO1_SRC)/tb/npml_tb.sv
+            TESTS=$(ECO1_SRC)/tests BENCH_MODEL=$(ECO1_SRC)/model/npml_model.sv BENCH_TB=$(ECO1_SRC)/tb/npml_tb.sv \
+            WORKLOAD_SIMULATE=simulate_activity_random
 
 .PHONY: eco1-handoff eco1-checks eco1-check-views
 eco1-handoff: eco1 $(ECO1)/frozen.toml

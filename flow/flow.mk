@@ -195,11 +195,12 @@ $(HANDOFF)/npml_ff.lib: $(BUILD)/handoff.sum $(HANDOFF)/npml.spef
 WORKLOAD       = $(BUILD)/workload
 BENCH_FILES   := $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))'))
 WORKLOAD_ARGS ?= +test=workload +period_ns=1.0
+WORKLOAD_SIMULATE ?= simulate_activity
 
 $(WORKLOAD)/npml.saif: $(FINAL)/npml.v $(BENCH_FILES) $(DESIGN)
 	@mkdir -p $(@D) && rm -f $@ $@.new
 	@sed -E 's/_ASAP7_75t_(SL|L) /_ASAP7_75t_R /' $< > $(WORKLOAD)/netlist.v
-	@$(PINNED) $(call simulate_activity,npml_tb,$(BENCH_FILES) $(WORKLOAD)/netlist.v $(KIT_CELLS) $(SRAM_MODELS),npml_tb.dut,$@.new) \
+	@$(PINNED) $(call $(WORKLOAD_SIMULATE),npml_tb,$(BENCH_FILES) $(WORKLOAD)/netlist.v $(KIT_CELLS) $(SRAM_MODELS),npml_tb.dut,$@.new,$(TOP),1) \
 	    $(WORKLOAD_ARGS) > $(WORKLOAD)/workload.log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(WORKLOAD)/workload.log && test -s $@.new; then \
