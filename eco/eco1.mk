@@ -133,3 +133,14 @@ eco1-checks: $(ECO1)/design.json
 
 eco1-check-views:
 	@$(ECO1_MAKE) check-views
+
+# ----------------------------------------------------------------------------
+# Picture of the patch
+# ----------------------------------------------------------------------------
+
+.PHONY: eco1-doc-image
+eco1-doc-image:
+	$(call need_files,$(ECO1)/final/npml.gds $(ECO1)/final/npml.def $(ECO1_PATCH)/edits.tcl,eco1 image)
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen $${PYTHON_EXE:-python3} scripts/eco1_image.py --gds $(ECO1)/final/npml.gds \
+	    --def $(ECO1)/final/npml.def --edits $(ECO1_PATCH)/edits.tcl --image doc/images/npml_eco1_patch.png
