@@ -38,6 +38,8 @@ with macros.
    S7      f4b4138   sign-off PASS +42.3     0       +9.3      --         0     10,475     52,400
    S8      f0efd53   release (5)   +42.3     0       +9.3      --         0     10,475     52,400
    S9      9a57cd7   release PASS  +42.3     0       +9.3      --         0     10,475     52,400
+   S10     fd92a47   1.1 sign-off  +42.1     0       +8.2      --         0     10,486     52,494
+   S12     342fce1   1.1 PASS (6)  +41.4     0       +7.9      --         0     10,487     52,513
    ======= ========= ============= ========= ======= ========= ========== ===== ========== ========
 
 (1) Before hold repair, ideal clocks. (2) Three global-route cell edges over
@@ -47,7 +49,9 @@ checks, power and IR; figures of the sign-off command. L4 is its second
 layout, after the reset buffer fix (the first failed ``electrical``); L5, on
 5b040ce, failed ``crossings`` and was not timed to the end. (5) ``make
 signoff SIGNOFF_FLAGS=--release`` in a clean clone; failed ``record`` only,
-on a commit that held the figures of S6.
+on a commit that held the figures of S6. (6) The 1.1 ECO layout, signed off
+with ``signoff/npml_eco1.toml``; S10 failed ``gatesim`` only, before the fix
+of R31.
 
 2 Records
 =========
@@ -78,6 +82,10 @@ on a commit that held the figures of S6.
 * ``c4_views.rst``: the hand-off views of the S6 layout timed in a top of
   two channels against flat timing, their fixes, the abstract for a top
   router, the IR report from the workload and the Vt mix by area (C4).
+* ``e2_eco1.rst``: release 1.1, the reset handshake as a functional ECO on
+  the 1.0 layout: the scheme, its review findings and formal check, the 1.0
+  RTL against the new testbench, the ECO stage, and the whole sign-off runs
+  of the ECO (S10, S12).
 
 3 RTL freeze
 ============

@@ -19,40 +19,59 @@ equalizer and the detector.
 
 The picture is made by `make doc-images` from the routed database.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 9a57cd7. Its release run S9 was `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone of that commit with an empty build
-folder: synthesis, layout, GDS and hand-off views, the whole sign-off run with
-the release bars, and every own check. It gave SIGNOFF PASS with 29 checks,
-`record` within the bars on all 20 figures of `runs/signoff.csv`, and every
-own check passed, in 45 minutes. Later commits change only records, documents
-and this README, and no input of the layout or of the sign-off. The run is
-recorded in `runs/s6_release.rst`.
+Release 1.1 is the current release and the one the chip should take. It
+replaces the timed reset ordering of 1.0 by a handshake that holds for any
+`pclk` period from 1/8 of the `clk` period to 64 `clk` periods, with either
+reset pulsed for any width and every APB transfer ended within 48 edges of
+the slower clock (Danderyd-NPML Specification, sections 7.2 and 11.8). It is a
+functional ECO on the routed 1.0 database: `make eco1` applies the patches in
+`eco/eco1/` to a copy of the sources in `build/npml_eco1/src`, synthesizes
+it, computes the gate-level patch against the 1.0 netlist and applies it to
+the 1.0 layout in a scripted stage (`flow/eco1.tcl`). Its sign-off
+configuration is `signoff/npml_eco1.toml`, whose frozen table holds the pins,
+their order, the outline and every standing cell's place to those of 1.0.
+Nothing changes at the pins. At power-up both resets must now be held for
+twelve periods of each clock. The scheme, its review findings (R16 to R31 of
+the Danderyd-NPML Design Review), the formal check, the ECO and its runs are
+recorded in `runs/e2_eco1.rst`. The picture below marks the 210 cells of
+the patch in red over the 1.0 wiring on M3 and M4 (`make eco1-doc-image`).
+
+![Patch cells of release 1.1 on the 1.0 layout](doc/images/npml_eco1_patch.png)
+
+Release 1.0 is commit 9a57cd7, signed off by run S9 (`make signoff
+SIGNOFF_FLAGS=--release` in a clean clone, SIGNOFF PASS with 29 checks, record
+20 of 20, every own check passed; `runs/s6_release.rst`). Its sources and
+scripts stay as they were, `make layout` still rebuilds its database byte for
+byte, and `make signoff` still signs it off. Its reset scheme needs a `pclk`
+period of 3 to 14 `clk` periods.
 
 ## Targets and results
 
-The table gives the specification's targets against the release run S9 on
-9a57cd7. Vt figures come from the hand-off Vt report of the same run.
+The table gives the specification's targets against the whole sign-off run
+S12 of the 1.1 layout (commit 342fce1) and the release run S9 of 1.0. Vt figures come from
+the hand-off Vt reports.
 
-| Target | Specification | Measured | Status |
-|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | setup slack +42.3 ps (func), +161.6 ps (shift) | met |
-| Hold at FF, 8 ps uncertainty | no violation | +9.3 ps | met |
-| APB clock, asynchronous | 100 MHz | met in both modes | met |
-| Decision to updated coefficient at the east port | at most 12 cycles | 10 cycles | met |
-| Adaptation rate | 4 GS/s | 4.0 GS/s | met |
-| Port budgets (samples 400 ps, decisions 550 ps, update bus 500 ps, APB 4 ns) | as stated | sdc check 23 of 23 | met |
-| Port registers from the mean clock arrival (sign-off clocks check) | at most 50 ps | 9.0 ps | met |
-| Modes | func and shift | both timed, SS/TT/FF | met |
-| Full scan, clock gating | every flop | 5,133 scan flops on 16 chains | met |
-| Outline | 162.108 x 115.830 um, aspect 1.4, 54% start | 18,777 um², goal passed, 57.9% final | met |
-| Placed cells | about 50,000 | 52,400 (46,485 synthesized) | met |
-| Signal layers | M1 to M7 | nothing above M7 | met |
-| Static IR drop | within 2% per rail | 1.27% VDD, 1.23% VSS (8.9 mV) | met (estimate) |
-| Vt mix by cell count | SLVT at most 28%, RVT at least 35% | SLVT 13.4%, LVT 18.4%, RVT 68.2% (by area 10.7%, 17.3%, 72.0%) | met |
-| Power at the sustained workload | reported | 29.5 mW | estimate |
-| Line and branch coverage, mutants | sign-off bars | 100%, 100%; 30 of 30 and 18 of 20 control mutants caught | met |
+| Target | Specification | 1.1 (S12) | 1.0 (S9) | Status |
+|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | setup slack +41.4 ps (func), +145.6 ps (shift) | +42.3 ps, +161.6 ps | met |
+| Hold at FF, 8 ps uncertainty | no violation | +7.9 ps | +9.3 ps | met |
+| APB clock, asynchronous | 100 MHz | met in both modes | met | met |
+| Clock ratio, `pclk` period over `clk` period | any (1.1) | bench runs from 0.125 to 64, waits at most 23 of 48 edges | 3 to 14 | met (1.1) |
+| Decision to updated coefficient at the east port | at most 12 cycles | 10 cycles | 10 cycles | met |
+| Adaptation rate | 4 GS/s | 4.0 GS/s | 4.0 GS/s | met |
+| Port budgets (samples 400 ps, decisions 550 ps, update bus 500 ps, APB 4 ns) | as stated | sdc check passed | sdc check 23 of 23 | met |
+| Port registers from the mean clock arrival (sign-off clocks check) | at most 50 ps | 8.8 ps | 9.0 ps | met |
+| Modes | func and shift | both timed, SS/TT/FF | both timed | met |
+| Full scan, clock gating | every flop | 5,134 scan flops on 16 chains | 5,133 on 16 chains | met |
+| Outline | 162.108 x 115.830 um, aspect 1.4, 54% start | 18,777 um², 57.7% final | 18,777 um², 57.9% | met |
+| Placed cells | about 50,000 | 52,513 (46,294 synthesized for the equivalence check) | 52,400 (46,485 synthesized) | met |
+| Signal layers | M1 to M7 | nothing above M7 | nothing above M7 | met |
+| Static IR drop | within 2% per rail | 1.27% VDD, 1.23% VSS (8.9 mV) | 1.27% VDD, 1.23% VSS | met (estimate) |
+| Vt mix by cell count | SLVT at most 28%, RVT at least 35% | SLVT 13.6%, LVT 18.4%, RVT 68.0% | SLVT 13.4%, RVT 68.2% | met |
+| Power at the sustained workload | reported | 30.4 mW | 29.5 mW | estimate |
+| Line and branch coverage, mutants | sign-off bars | 100%, 100%; 30 of 30, 18 of 20 | 100%, 100%; 30 of 30, 18 of 20 | met |
 
 Figures that rest on the SRAMs' typical-only Liberty views (paths into and out
 of the macros, power, IR drop) are estimates.
@@ -66,11 +85,40 @@ GDS, and the Vt and IR reports. `make check-views` places two copies from the
 views in a top, R0 and MX, and times every port group against flat timing of
 the final layout at SS and FF (`runs/c4_views.rst`). `doc/integration.rst`
 gives placement, pins, power, clocks and resets, port budgets, scan and the
-views, and says what each view does not model.
+views, and says what each view does not model. `make eco1-handoff` and
+`make eco1-check-views` do the same for the 1.1 layout in
+`build/npml_eco1/handoff/`.
 
 ## Status
 
-Closed:
+Closed in release 1.1:
+
+- The reset handshake (Danderyd-NPML Specification, section 7.2) replaces
+  the 1.0 stretch and its clock-ratio range. Its review findings R16 to R31
+  are in the Danderyd-NPML Design Review, section 3.
+- The formal check of the handshake (`make check-handshake-proof`) proves the
+  safety properties for every interleaving of the clocks with resets of any
+  width, fails on the 1.0 drop of a request, reaches every end, and proves
+  the 48-edge bound at three fixed ratios.
+- The testbench runs at six ratios from 0.125 to 64, with resets of each kind
+  in every phase of the handshake, on the RTL and on both netlists of the
+  ECO. On the 1.0 RTL the runs at 0.125 and 0.37 hang.
+- The ECO is a scripted stage on the routed 1.0 database with its own
+  sign-off configuration and frozen table; the 1.0 sources and layout are
+  unchanged.
+- Own checks on the 1.1 layout: four-state, reset edge, scan shift through
+  all 16 chains, utilization, Vt mix, eight conditions and counter wrap pass.
+- Whole sign-off run S12 of the 1.1 layout (commit 342fce1): SIGNOFF PASS
+  with 30 checks and goals 9 of 9, among them the ratio figures 0.125 and 64
+  and the ECO's bounds (382 cells added of at most 493, 269 removed of at
+  most 289, 0 moved). The frozen pins, pin order, outline and placement of
+  1.0 are unchanged. Setup and hold per path group are compared with 1.0 in
+  `runs/e2_eco1.rst`.
+- Hand-off views of the 1.1 layout: placed twice in a top, every port group
+  within 0.93 ps of flat timing (`make eco1-check-views`); IR report 1.37%
+  VDD, 1.36% VSS at 30.4 mW from the workload.
+
+Closed in release 1.0:
 
 - Outline goal: the locked limits hold the die area fixed at RTL freeze, and
   every run since S6 passes it. `runs/signoff.csv` holds the figures of the
@@ -106,6 +154,26 @@ Closed:
 
 Open or estimated:
 
+- Release 1.1: `make check-r5-long` fails on the 1.1 sources. The R5 case
+  over 10^6 hits peaks at 4, 3 and 5 LSB on the three taps against the
+  testbench's 3 LSB bound, with every mean within 1.0 LSB of the optimum. The
+  datapath is that of 1.0, but the changed APB timing moves the case's
+  random stream, as other seeds did on 1.0 (below). The check stays in as a
+  listed miss until the criterion is settled.
+- Release 1.1: the wait bound of 48 edges is proved at three fixed ratios
+  only; at other ratios it rests on the derivation of the specification,
+  section 11.8, and on the testbench's longest waits (at most 23 edges).
+  `test_mode` is not in the formal check, and the testbench runs its resets
+  in one case.
+- Release 1.1: in four states the netlist keeps an unknown value in the
+  loop of the down request and its acknowledge, so the netlist runs (the
+  sign-off's gate-level runs and the workload of the IR report) start from
+  random two-state register values and all ones. A request register that
+  powers up high is dropped only at the first down request, so a transfer
+  started right after a power-up can wait for it; no run starts one there.
+- Release 1.1: R31 and its fix were found and checked by the sign-off's
+  gate-level runs and the formal check, not by another review round.
+
 - Mutant 91 (`lane[2].u_lane.s4_valid` stuck at 1 in the logic of
   `s5_valid`, `rtl/npml_lane.v:88`) survives. It changes an output only
   while `scan_en` is high: `make check-mutant-91-scan` finds a difference in
@@ -116,9 +184,10 @@ Open or estimated:
 - R5 over 10^6 hits meets its 3 LSB peak bound with seed 1 only. Seeds 2
   and 3 give a peak of 4 LSB, while the mean of every tap stays within
   1.2 LSB of its optimum; the criterion is not settled.
-- The core reset stretch and the ready wait need a `pclk` period of 3 to 14
-  `clk` periods (the specified clocks give 10). With `clk` at 25 ns a
-  `rst_n` pulse of a few nanoseconds left a transfer waiting for good.
+- Release 1.0 only: the core reset stretch and the ready wait need a `pclk`
+  period of 3 to 14 `clk` periods (the specified clocks give 10). With `clk`
+  at 25 ns a `rst_n` pulse of a few nanoseconds left a transfer waiting for
+  good. Release 1.1 removes this limit.
 - The `busy` run is left out of the eight-condition check, whose commands end
   before the run's accesses reach them.
 - A LOAD of a context that was never saved can send a negative MAE to the
@@ -152,15 +221,18 @@ versions and steps.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of every landing: the function checks of the sign-off command (lock, design, bench, coverage, mutants) beside the flow to placement, the floorplan and scan targets check, the equivalence proof of the placed netlist against the RTL, the early sign-off run on the placed DEF, the bench at eight conditions, the counter wrap, R5 over 10^6 hits and the mutant proofs |
+| `make ci` | The test command of every landing: the function checks of the sign-off command (lock, design, bench, coverage, mutants) for 1.0 and for the patched 1.1 sources, beside the flow to placement, the floorplan and scan targets check, the equivalence proof of the placed netlist against the RTL, the early sign-off run on the placed DEF, the bench at eight conditions, the counter wrap, R5 over 10^6 hits and the mutant proofs |
 | `make layout` | Synthesis to GDS in `build/npml/`, with the post-route repair stage and pictures |
-| `make signoff` | The whole path and the hand-off views, then the whole sign-off run, the project's own checks, the views check and the mutant proofs; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | Both layouts, 1.0 and its 1.1 ECO, with their hand-off views, then the whole sign-off run of each, the project's own checks and the views check on each, the mutant proofs and the handshake proof; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make handoff` | Hand-off views from the final layout |
 | `make checks` | The project's own checks on a built layout |
 | `make check-views` | The hand-off views placed twice and timed in a top |
 | `make check-mutant-proofs check-mutant-91-scan` | The equivalence proof of mutant 95 and the comparison of mutant 91 |
 | `make timing-record` | Worst paths, clock latency and exception coverage of the final layout |
 | `make port-loads` | The input load table of the integration notes |
+| `make eco1` | The 1.1 ECO: patched sources, their synthesis, the gate-level patch and the scripted stage on the 1.0 routed database, with its final views, in `build/npml_eco1/` |
+| `make eco1-handoff eco1-checks eco1-check-views` | Hand-off views, own checks and the views check of the 1.1 layout |
+| `make check-handshake-proof` | The formal check of the 1.1 reset handshake |
 
 `.ci/run` installs what it needs and calls `make ci`.
 
@@ -168,7 +240,8 @@ versions and steps.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | Verilog RTL, one module per file; `rtl/macros/` holds the SRAM models |
+| `rtl/` | Verilog RTL of release 1.0, one module per file; `rtl/macros/` holds the SRAM models |
+| `eco/` | The 1.1 change as patches to the RTL, model, testbench and tests, and its make rules |
 | `model/` | Cycle-based reference model |
 | `tb/`, `tests/` | Top-level testbench; four-state, reset edge, scan shift, eight-condition, counter wrap and mutant comparison benches; `tests/formal/` the mutant proof |
 | `constraints/` | Timing constraints of the func and shift modes |
