@@ -289,7 +289,8 @@ specification.
        reset and the down request stay unknown.
      - minor
      - Both resets are held for five periods of each clock at power-up, and
-       the down request is held low while ``rst_n`` is asserted.
+       the down request is held low while ``rst_n`` is asserted. R27
+       and R31 replace this fix.
      - ``make check-fourstate``
    * - R25
      - A flag that kept the slave from raising a request after the watch

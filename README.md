@@ -114,6 +114,10 @@ Closed in release 1.1:
   most 289, 0 moved). The frozen pins, pin order, outline and placement of
   1.0 are unchanged. Setup and hold per path group are compared with 1.0 in
   `runs/e2_eco1.rst`.
+- CI (`.ci/run`) on a clean clone of 8298f72 with an empty HOME: 8 passed,
+  0 failed, among them the function checks of the 1.1 sources beside those
+  of 1.0. It took 35 minutes on a machine that the release run shared, so
+  its time alone was not measured.
 - Hand-off views of the 1.1 layout: placed twice in a top, every port group
   within 0.93 ps of flat timing (`make eco1-check-views`); IR report 1.37%
   VDD, 1.36% VSS at 30.4 mW from the workload.
