@@ -40,6 +40,7 @@ with macros.
    S9      9a57cd7   release PASS  +42.3     0       +9.3      --         0     10,475     52,400
    S10     fd92a47   1.1 sign-off  +42.1     0       +8.2      --         0     10,486     52,494
    S12     342fce1   1.1 PASS (6)  +41.4     0       +7.9      --         0     10,487     52,513
+   S11     8298f72   release (7)   +41.4     0       +7.9      --         0     10,487     52,513
    ======= ========= ============= ========= ======= ========= ========== ===== ========== ========
 
 (1) Before hold repair, ideal clocks. (2) Three global-route cell edges over
@@ -51,7 +52,10 @@ layout, after the reset buffer fix (the first failed ``electrical``); L5, on
 signoff SIGNOFF_FLAGS=--release`` in a clean clone; failed ``record`` only,
 on a commit that held the figures of S6. (6) The 1.1 ECO layout, signed off
 with ``signoff/npml_eco1.toml``; S10 failed ``gatesim`` only, before the fix
-of R31.
+of R31. (7) Release run of 1.1, ``make signoff SIGNOFF_FLAGS=--release`` in a
+clean clone: SIGNOFF PASS for both configurations, every own check but
+``check-r5-long`` of 1.1; figures of the 1.1 layout, and those of 1.0 equal
+S9.
 
 2 Records
 =========
@@ -84,8 +88,8 @@ of R31.
   router, the IR report from the workload and the Vt mix by area (C4).
 * ``e2_eco1.rst``: release 1.1, the reset handshake as a functional ECO on
   the 1.0 layout: the scheme, its review findings and formal check, the 1.0
-  RTL against the new testbench, the ECO stage, and the whole sign-off runs
-  of the ECO (S10, S12).
+  RTL against the new testbench, the ECO stage, the whole sign-off runs of
+  the ECO (S10, S12) and the release run S11.
 
 3 RTL freeze
 ============

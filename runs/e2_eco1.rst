@@ -251,10 +251,44 @@ signature), reset edge (80 transfers, 22 in flight at a core reset), scan
 shift through all 16 chains (5,134 flops), utilization 57.7%, Vt mix (SLVT
 13.6%, RVT 68.0% of cells), eight conditions, counter wrap, and the views in
 a top (every port group within 0.93 ps of flat timing). ``make
-check-r5-long`` failed (section 6). The IR report from the workload gave
+check-r5-long`` failed (section 7). The IR report from the workload gave
 1.37% VDD and 1.36% VSS at 30.40 mW.
 
-6 Not checked
+6 Release run
+=============
+
+Release 1.1 is commit 8298f72. Its release run S11 was ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of that commit, with an empty build
+folder and an empty HOME, in 105 minutes. The 1.0 layout was rebuilt and its
+final DEF was byte-identical to that of S9, and the ECO's final DEF was
+byte-identical to that of S12.
+
+::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS npml: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS npml_eco1: 31 passed; not applicable: antenna, levels, faults
+
+Every own check of 1.0 passed (four-state, reset edge, scan, utilization, Vt
+mix, eight conditions, counter wrap, R5 over 10^6 hits), and so did those of
+1.1 but ``check-r5-long``, with the figures of section 5. The views check
+passed on both layouts, as did the mutant proofs and the handshake proof
+(safety 262 s, the 1.0 drop failing as due, covers reached, the wait bound
+at 1:1, 1:3 and 3:1). The make target therefore ended with an error, from
+that one check.
+
+::
+
+   1000000 hits on row 0: peak taps 4 3 5, mean taps -0.836 0.956 -1.000 (bus LSB)
+   FAIL: r5 long, log in build/npml_eco1/checks/r5_long/review.log
+
+CI (``.ci/run``) on a clean clone of 8298f72 with an empty HOME passed 8 of
+8 jobs, the function checks of the 1.1 sources among them, in 35 minutes
+while the release run shared the machine.
+
+7 Not checked
 =============
 
 * ``make check-r5-long`` fails on the 1.1 sources: the R5 case over 10^6

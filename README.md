@@ -35,8 +35,20 @@ their order, the outline and every standing cell's place to those of 1.0.
 Nothing changes at the pins. At power-up both resets must now be held for
 twelve periods of each clock. The scheme, its review findings (R16 to R31 of
 the Danderyd-NPML Design Review), the formal check, the ECO and its runs are
-recorded in `runs/e2_eco1.rst`. The picture below marks the 210 cells of
-the patch in red over the 1.0 wiring on M3 and M4 (`make eco1-doc-image`).
+recorded in `runs/e2_eco1.rst`.
+
+Release 1.1 is commit 8298f72. Its release run S11 was `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of that commit with an empty build
+folder and an empty HOME, in 105 minutes. Both configurations gave SIGNOFF
+PASS with the release bars: `signoff/npml.toml` with 29 checks and record 20
+of 20, `signoff/npml_eco1.toml` with 31 checks, record 22 of 22 and goals 9
+of 9. The 1.0 final DEF was byte-identical to that of S9, and the 1.1 final
+DEF to that of S12. Every own check passed on both layouts but one:
+`make check-r5-long` fails on 1.1 (see Status), so the make target ended
+with an error. Later commits change only records, documents and this README.
+
+The picture below marks the 210 cells of the patch in red over the 1.0 wiring
+on M3 and M4 (`make eco1-doc-image`).
 
 ![Patch cells of release 1.1 on the 1.0 layout](doc/images/npml_eco1_patch.png)
 
@@ -50,8 +62,9 @@ period of 3 to 14 `clk` periods.
 ## Targets and results
 
 The table gives the specification's targets against the whole sign-off run
-S12 of the 1.1 layout (commit 342fce1) and the release run S9 of 1.0. Vt figures come from
-the hand-off Vt reports.
+S12 of the 1.1 layout (commit 342fce1), whose figures the release run S11
+repeated, and the release run S9 of 1.0. Vt figures come from the hand-off Vt
+reports.
 
 | Target | Specification | 1.1 (S12) | 1.0 (S9) | Status |
 |---|---|---|---|---|
@@ -114,6 +127,10 @@ Closed in release 1.1:
   most 289, 0 moved). The frozen pins, pin order, outline and placement of
   1.0 are unchanged. Setup and hold per path group are compared with 1.0 in
   `runs/e2_eco1.rst`.
+- Release run S11 of 8298f72 (`make signoff SIGNOFF_FLAGS=--release` in a
+  clean clone): SIGNOFF PASS for both configurations with the release bars,
+  the 1.0 layout rebuilt byte for byte, and every own check, views check and
+  proof passed but `check-r5-long` of 1.1 (`runs/e2_eco1.rst`, section 6).
 - CI (`.ci/run`) on a clean clone of 8298f72 with an empty HOME: 8 passed,
   0 failed, among them the function checks of the 1.1 sources beside those
   of 1.0. It took 35 minutes on a machine that the release run shared, so
@@ -154,7 +171,7 @@ Closed in release 1.0:
   gives count and area.
 - Integration notes in `doc/integration.rst`.
 - CI (`.ci/run`) passed on a clean clone of d75b8b2 with an empty HOME and
-  the shared lock beside it: 7 passed, 0 failed, in 18 minutes.
+  the locked limits beside it: 7 passed, 0 failed, in 18 minutes.
 
 Open or estimated:
 
