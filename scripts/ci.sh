@@ -37,9 +37,11 @@ step() {
   echo $? > build/ci/function.status ) &
 function_job=$!
 
-# The same checks of the 1.1 ECO, on its patched copy of the sources
+# The same checks of the 1.1 ECO, on its patched copy of the sources. Its
+# testbench takes about 14 minutes to compile on one core, so its mutant runs
+# come last and get the cores that the 1.0 checks and the flow leave free.
 ( make eco1-src > build/ci/function-eco1.log 2>&1 &&
-  signoff run signoff/npml_eco1.toml -j 6 --only lock,design,bench,coverage,mutants \
+  signoff run signoff/npml_eco1.toml -j 12 --only lock,design,bench,coverage,mutants \
       --out build/signoff/ci-function-eco1 >> build/ci/function-eco1.log 2>&1
   echo $? > build/ci/function-eco1.status ) &
 function_eco1_job=$!
