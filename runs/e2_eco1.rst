@@ -30,7 +30,7 @@ testbench's in ``eco/eco1/bench.patch`` and ``eco/eco1/tests.patch``.
 
 The scheme went through five review rounds before its last two changes,
 and then through the formal check of the handshake (``make
-check-handshake-proof``). The findings are R16 to R30 of the Danderyd-NPML
+check-handshake-proof``). The findings are R16 to R31 of the Danderyd-NPML
 Design Review, section 3. In short:
 
 * The first scheme ended requests on the watch and compared an echo of the
@@ -286,7 +286,10 @@ that one check.
 
 CI (``.ci/run``) on a clean clone of 8298f72 with an empty HOME passed 8 of
 8 jobs, the function checks of the 1.1 sources among them, in 35 minutes
-while the release run shared the machine.
+while the release run shared the machine, and in 33 minutes alone on
+1511113. The 1.1 function checks compile their testbench for 14 minutes on
+one core before their mutant runs, so they were given twelve jobs in place
+of six (d062cfd), and CI then took 19 minutes (1,130 s), 8 passed, 0 failed.
 
 7 Not checked
 =============

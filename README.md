@@ -131,10 +131,12 @@ Closed in release 1.1:
   clean clone): SIGNOFF PASS for both configurations with the release bars,
   the 1.0 layout rebuilt byte for byte, and every own check, views check and
   proof passed but `check-r5-long` of 1.1 (`runs/e2_eco1.rst`, section 6).
-- CI (`.ci/run`) on a clean clone of 8298f72 with an empty HOME: 8 passed,
-  0 failed, among them the function checks of the 1.1 sources beside those
-  of 1.0. It took 35 minutes on a machine that the release run shared, so
-  its time alone was not measured.
+- CI (`.ci/run`) with the function checks of the 1.1 sources beside those
+  of 1.0: on a clean clone of 8298f72 with an empty HOME, 8 passed, 0
+  failed, in 35 minutes while the release run shared the machine; alone on
+  1511113, 33 minutes. The 1.1 checks then got twelve jobs, since their
+  mutant runs follow a 14-minute testbench compile, and CI on d062cfd took
+  19 minutes, 8 passed, 0 failed.
 - Hand-off views of the 1.1 layout: placed twice in a top, every port group
   within 0.93 ps of flat timing (`make eco1-check-views`); IR report 1.37%
   VDD, 1.36% VSS at 30.4 mW from the workload.
