@@ -45,7 +45,8 @@ of 20, `signoff/npml_eco1.toml` with 31 checks, record 22 of 22 and goals 9
 of 9. The 1.0 final DEF was byte-identical to that of S9, and the 1.1 final
 DEF to that of S12. Every own check passed on both layouts but one:
 `make check-r5-long` fails on 1.1 (see Status), so the make target ended
-with an error. Later commits change only records, documents and this README.
+with an error. Later commits change only records, documents, this README and
+the number of jobs in the CI script.
 
 The picture below marks the 210 cells of the patch in red over the 1.0 wiring
 on M3 and M4 (`make eco1-doc-image`).
