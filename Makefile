@@ -4,6 +4,25 @@
 
 .DEFAULT_GOAL := place
 
+# ----------------------------------------------------------------------------
+# Kit and flow locations
+# ----------------------------------------------------------------------------
+
+# Both are read from the environment. Without them the kit paths come out
+# empty and a later step fails on a path that hides the cause.
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME is not set: point it to the flow folder that holds platforms/asap7)
+endif
+ifeq ($(wildcard $(FLOW_HOME)/platforms/asap7),)
+$(error FLOW_HOME is $(FLOW_HOME), which has no platforms/asap7)
+endif
+ifeq ($(strip $(PDK_ROOT)),)
+$(error PDK_ROOT is not set: point it to the folder that holds the asap7 kit)
+endif
+ifeq ($(wildcard $(PDK_ROOT)/asap7),)
+$(error PDK_ROOT is $(PDK_ROOT), which has no asap7)
+endif
+
 include tools/tools.mk
 include flow/flow.mk
 include tools/equivalence.mk
@@ -54,4 +73,23 @@ signoff: layout eco1
 	$(MAKE) --no-print-directory eco1-check-views || status=1; \
 	$(MAKE) --no-print-directory check-mutant-proofs check-mutant-91-scan || status=1; \
 	$(MAKE) --no-print-directory check-handshake-proof || status=1; \
+	$(MAKE) --no-print-directory check-layout-digests || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Layout digests
+# ----------------------------------------------------------------------------
+
+# The final DEF and GDS of both layouts against those of the last release.
+# A GDS is compared with its dates cleared, since every write stamps them.
+LAYOUT_DIGESTS ?= runs/layout_digests.txt
+ECO1_FINAL      = build/npml_eco1/final
+
+.PHONY: check-layout-digests
+check-layout-digests:
+	@mkdir -p build/signoff
+	@python3 scripts/layout_digest.py --record $(LAYOUT_DIGESTS) \
+	    --file npml.def=$(FINAL)/npml.def --file npml.gds=$(FINAL)/npml.gds \
+	    --file npml_eco1.def=$(ECO1_FINAL)/npml.def --file npml_eco1.gds=$(ECO1_FINAL)/npml.gds \
+	    > build/signoff/layout_digests.log; \
+	status=$$?; cat build/signoff/layout_digests.log; exit $$status
