@@ -84,6 +84,17 @@ module handshake_bench (
         end
     end
 
+    // Test mode is set for a test and held. Scan shift is left out, because
+    // its flops form scan chains to which no property of the handshake
+    // applies, so scan_en stays low as in capture.
+    wire test_mode;
+
+`ifdef TEST_MODE
+    handshake_delay #(.FREE(1)) u_test_mode (.d (test_mode), .q (test_mode));
+`else
+    assign test_mode = 1'b0;
+`endif
+
     // Synchronizers that always resolve on time
 `ifdef ON_TIME
     always @(*) begin
@@ -145,7 +156,7 @@ module handshake_bench (
     ) u_reset_sync (
         .clk        (clk),
         .reset_n_in (rst_n_core),
-        .test_mode  (1'b0),
+        .test_mode  (test_mode),
         .down_ack   (down_ack_crossed),
         .down       (core_down),
         .held       (core_held),
@@ -156,7 +167,7 @@ module handshake_bench (
         .pclk          (pclk),
         .presetn       (presetn),
         .rst_n         (rst_n_watch),
-        .test_mode     (1'b0),
+        .test_mode     (test_mode),
         .apb_psel      (psel),
         .apb_penable   (penable),
         .apb_pwrite    (pwrite),
@@ -353,6 +364,29 @@ module handshake_bench (
     end
 
     // ------------------------------------------------------------------------
+    // Tester in test mode
+    // ------------------------------------------------------------------------
+
+    // The bypass takes presetn straight from the port, so a pulse that no
+    // pclk edge samples cancels the master's transfer while the slave goes on
+    // serving it. TEST_HOLD keeps presetn low until a pclk edge has sampled
+    // it, as the tester's rule of one period of each clock implies.
+`ifdef TEST_HOLD
+    wire presetn_last;
+    wire presetn_sampled;
+    wire presetn_sampled_now = presetn_sampled | (pclk_edge & !presetn_last);
+
+    handshake_delay #(.FREE(1)) u_presetn_last (.d (presetn), .q (presetn_last));
+    handshake_delay u_presetn_sampled
+        (.d (presetn_sampled_now & !(presetn_last & !presetn)), .q (presetn_sampled));
+
+    always @(*) begin
+        if (test_mode && powered && presetn && !presetn_last)
+            assume (presetn_sampled_now);
+    end
+`endif
+
+    // ------------------------------------------------------------------------
     // Properties
     // ------------------------------------------------------------------------
 
@@ -402,9 +436,15 @@ module handshake_bench (
         end
     end
 
-    // Reached cases
+    // Reached cases, in test mode only when it is modelled
+`ifdef TEST_MODE
+    wire covered = powered & test_mode;
+`else
+    wire covered = powered;
+`endif
+
     always @(*) begin
-        if (powered) begin
+        if (covered) begin
             cover (ready_rise && request_fall && !pslverr && performs_total == 2'd1);
             cover (ready_rise && request_fall && pslverr && core_reset_seen && performs_total == 2'd0);
             cover (ready_rise && request_fall && pslverr && core_reset_seen && performs_total == 2'd1);
@@ -412,6 +452,20 @@ module handshake_bench (
             cover (request_fall && !ready_rise && performs_total == 2'd1);
         end
     end
+
+`ifdef TEST_MODE
+    // A transfer that completes after a clk reset which followed power-up
+    wire started;
+    wire pulsed;
+
+    handshake_delay u_started (.d (powered & (started | rst_n)),  .q (started));
+    handshake_delay u_pulsed  (.d (started & (pulsed | !rst_n)),  .q (pulsed));
+
+    always @(*) begin
+        if (covered)
+            cover (pulsed && !core_reset_seen && ready_rise && request_fall && !pslverr && performs_total == 2'd1);
+    end
+`endif
 `else
     // ------------------------------------------------------------------------
     // Wait bound
