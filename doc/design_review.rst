@@ -66,8 +66,16 @@ are named by their ``+test`` argument.
      - serious
      - Each step is a rounded shift of the magnitude, then signed (section
        2.4).
-     - ``+test=review``, a row held at its optimum with white errors, 10^5
-       hits, and ``make check-r5-long``, the same case with 10^6 hits
+     - ``+test=review``, a row held at its fixed point with white errors
+       over 10^5 hits, ``make check-r5-long``, the same case over 10^6 hits
+       at seeds 4 to 8 on the 1.0 and 1.1 sources, both judged by the
+       criterion of section 11.9, and ``make check-r5-fault``, copies of the
+       design and the model with floor shifts, which fail it at 10^5 and
+       10^6 hits. The criterion replaced a bound of 3 LSB on the peak of
+       each tap, which had not been derived. Over 10^6 hits that bound failed
+       seeds 2 and 3 of 1.0 (peaks 3, 3, 4 and 4, 3, 3 LSB) and seed 1 of
+       1.1 (4, 3, 5 LSB), whose means stayed within 1.2 LSB of those
+       expected. A correct design exceeds it in 62% of such runs.
    * - R6
      - The target is read in S1 and the rows in S2, both written at E8, so a
        model with a single seven-cycle loop differs from the RTL from the

@@ -722,6 +722,114 @@ the handshake proves the bound at three fixed ratios (Danderyd-NPML Design
 Review, section 3).
 
 
+11.9  R5 acceptance criterion
+-----------------------------
+
+The review case of finding R5 holds row 0 with white errors. Every condition
+maps to row 0, the target is fixed at g = 2800, -1390, 810 (2^-18), CTRL is
+0x0F and STEP holds its reset value, so mu_tap = 12 and mu_bias = 14. Each
+sample is 1024 a_k plus the sum of four integers drawn uniformly from -64 to 64
+(standard deviation 74.5), in 1/1024 of the symbol, rounded half up to the 5
+fraction bits of ``y``. The testbench clears the row, lets four lanes adapt it
+in every group and takes the three taps from the update bus over N hits, four
+per group. In this section LSB is the bus LSB of 2^-8.
+
+With these samples the error in 2^-8 is::
+
+    e_k = 8 n_k + c_k,    c_k = (512 - g1 a_(k-1) - g2 a_(k-2) - g3 a_(k-3)) >>> 10
+
+where n_k is the rounded noise in sample LSBs, of variance 5.50, and c_k takes
+the values +-1, +-2, +-3 and +-5. The error has a standard deviation of 19.0
+and is never 0. Neighbouring errors share symbols through c_k, which gives
+them correlations of -0.0121 at lag 1 and +0.0057 at lag 2. A tap of one LSB
+moves the whitened error by about 0.07 of the error LSB, far below the LSB of
+``w`` (4 error LSBs), so the taps change ``sgn(w)`` only for the errors next
+to the threshold. The bias holds the threshold in the gap between e = -1 and
+e = +1, and each of these two values has a probability of 2.1%.
+
+The rounded step of section 2.4 rises and falls by the same amount, so a tap
+settles at the fixed point of the sign-error update, where its mean step is
+zero. This is not the least-squares predictor of the errors. The table below
+gives the fixed point of the case and the models that show where it comes
+from, each the mean tap on the bus over 4.8 x 10^9 hits (fixed point) or
+4.8 x 10^8 hits (the others) of the model runs in ``runs/r5_criterion.rst``.
+The least-squares predictor is computed from the error correlations.
+
+===============================================  ======  ======  ======
+Model of the case                                p1      p2      p3
+===============================================  ======  ======  ======
+as designed, fixed point of the criterion        -0.94   +0.56   0.00
+stored taps instead of the bus fields            -0.94   +0.56   0.00
+row seen by the next group instead of the 7th    -0.99   +0.48   -0.11
+samples with 8 fraction bits                     -3.04   +1.42   +0.03
+samples not rounded                              -3.39   +1.39   +0.05
+least-squares predictor of the errors            -3.08   +1.42   +0.03
+target 0                                         0       0       0
+===============================================  ======  ======  ======
+
+The correlation of the errors through the target alone would place the taps
+near the least-squares predictor. The 5 fraction bits of the sample remove the
+error values near the threshold, which weakens the pull of the errors on the
+taps, and bring the fixed point to -0.94, +0.56 and 0.00 LSB. The read of the
+row seven groups after its write and the merge of four lanes move it by
+0.11 LSB at most, and the rounding of the bus fields by less than 0.002 LSB.
+With a zero target the errors are multiples of 8, the threshold sits on
+e = 0, and the taps stay within one LSB of 0 with means below 0.001 LSB.
+The bias settles near 2372 (2^-18), inside the gap, where it takes up the
+rounding half of ``w`` and the slight excess of positive sample noise that
+the rounding half up leaves.
+
+About the fixed point each tap moves as a first-order process with a standard
+deviation of 1.14 to 1.19 LSB and a correlation time of 114,000 to 124,000
+hits. The mean over a run therefore spreads by 0.63 LSB at 10^5 hits and by
+0.53 LSB at 10^6 hits. A run starts from a cleared row, so its expected mean
+mu_i(N) lies between 0 and the fixed point m_i, a third of the way at 10^5
+hits and most of it at 10^6 hits.
+
+Tap i of a run meets the criterion when both of the following hold, where
+v_i is the tap on the bus::
+
+    |mean of v_i - mu_i(N)|     <= B_mean(N)
+    max over the run |v_i - m_i| <= B_peak(N)
+
+B_mean is the smallest multiple of 0.05 LSB for which exponential lines fitted
+to the tails of the run means give at most 2.5 x 10^-4 false failures per run
+over the three taps. B_peak is the smallest multiple of 0.5 LSB for which
+Gumbel lines fitted to the extreme bus value of each tap and side give at most
+5 x 10^-4. Both fits overstate tails that fall faster than exponentially,
+and the model runs below fail less often than the fits predict. A correct
+design thus fails at most 7.5 x 10^-4 of its runs.
+The values are listed below with the model's checks of them, from 60,000 and
+30,000 model runs of the case and 1,200 and 300 runs with the floor shifts of
+finding R5.
+
+===============================================  ======================  ======================
+Figure (LSB)                                     10^5 hits               10^6 hits
+===============================================  ======================  ======================
+expected run mean mu of p1, p2, p3               -0.30, +0.20, +0.01     -0.82, +0.50, +0.01
+spread of the run mean                           0.63                    0.53
+mean bound B_mean                                2.75                    2.25
+peak bound B_peak about m                        5.0                     7.0
+bus values within B_peak, p1 / p2 / p3           -5..4 / -4..5 / -5..5   -7..6 / -6..7 / -7..7
+false failures per run, fitted                   4.2 x 10^-4             4.3 x 10^-4
+false failures of the model runs                 10 of 60,000            4 of 30,000
+floor shifts: mean of p1, p2, p3                 -17.9, -16.5, -16.9     -36.2, -32.6, -33.4
+floor shifts: smallest mean offset               14.7                    32.1
+floor shifts: smallest peak offset               24.6                    35.6
+===============================================  ======================  ======================
+
+The error is never a multiple of 4, so the floor shifts step each tap by
+-0.5 (2^-18) per hit on average, and every run with them exceeds both bounds
+by a factor of 4.9 or more. The criterion replaces a bound of 3 LSB on the
+peak of ``|v_i|``, which had not been derived and which a correct design
+exceeds in 1.7% of its runs at 10^5 hits and in 62% at 10^6 hits. The
+testbench still reports that bound, and fails nothing on it.
+
+The 10^6-hit case runs on the 1.0 and the 1.1 sources at the seeds 4, 5, 6, 7
+and 8 (``make check-r5-long``). They were named before any run of them. A
+seed that fails the criterion stays a listed failure.
+
+
 12  Sign-off Targets
 ====================
 

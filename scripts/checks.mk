@@ -22,10 +22,10 @@ define need_files
 endef
 
 .PHONY: checks check-fourstate check-reset-edge check-scan check-utilization check-vt \
-        check-conditions8 check-counter-wrap check-r5-long
+        check-conditions8 check-counter-wrap check-r5-long check-r5-fault
 
 checks: check-fourstate check-reset-edge check-scan check-utilization check-vt \
-        check-conditions8 check-counter-wrap check-r5-long
+        check-conditions8 check-counter-wrap check-r5-long check-r5-fault
 
 # ----------------------------------------------------------------------------
 # Four-state run after reset
@@ -142,28 +142,59 @@ check-counter-wrap:
 	fi
 
 # ----------------------------------------------------------------------------
-# R5 over 10^6 hits
+# R5 criterion over 10^6 hits, and the floor-shift fault
 # ----------------------------------------------------------------------------
 
-R5_LONG_DIR = $(CHECKS)/r5_long
+R5_LONG_DIR     = $(CHECKS)/r5_long
+R5_SEEDS       ?= 4 5 6 7 8
+R5_CYCLES      ?= 250000
+R5_FAULT_DIR    = $(CHECKS)/r5_fault
+R5_FAULT_PATCH  = $(TESTS)/r5_floor_shift.patch
+R5_FAULT_SEED   = 1
+R5_FAULT_CYCLES ?= 25000 250000
+R5_FAULT_RTL    = $(addprefix $(R5_FAULT_DIR)/src/rtl/,$(notdir $(RTL))) $(SRAM_MODELS)
+R5_FAULT_FILES  = $(R5_FAULT_RTL) $(KIT_CELLS) $(R5_FAULT_DIR)/src/model/npml_model.sv $(BENCH_TB)
 
-# 250,000 groups of four samples, all on row 0, give 10^6 hits. The review run
-# then lasts about 310 us of simulated time, close to the bench's watchdog of
-# 400 us, so the watchdog is raised to 1 ms.
+# The review run with a seed and a count of groups: $(call r5_run,FILES,SEED,CYCLES,LOG).
+# 250,000 groups of four samples, all on row 0, give 10^6 hits and about 310 us
+# of simulated time, so the watchdog is raised from 400 us to 1 ms.
+define r5_run
+( $(CHECK_PINNED) $(call simulate,npml_tb,$(1)) +test=review +seed=$(2) +r5_cycles=$(3) \
+      +watchdog_us=1000 +period_ns=1.0 > $(4).log 2>&1; echo $$? > $(4).status )
+endef
+
+# The five seeds were named before any of them was run. They run side by side,
+# and every one must meet the criterion.
 check-r5-long:
-	$(call need_files,$(BENCH_FILES),r5 long)
+	$(call need_files,$(BENCH_FILES) scripts/r5_summary.py,r5 long)
 	@rm -rf $(R5_LONG_DIR) && mkdir -p $(R5_LONG_DIR)
-	@$(CHECK_PINNED) $(call simulate,npml_tb,$(BENCH_FILES)) +test=review +r5_cycles=250000 \
-	    +watchdog_us=1000 +period_ns=1.0 > $(R5_LONG_DIR)/review.log 2>&1; \
-	status=$$?; \
-	grep -E '^ +[0-9]+ hits on row 0' $(R5_LONG_DIR)/review.log; \
-	if [ $$status -eq 0 ] && grep -q '^ *1000000 hits on row 0' $(R5_LONG_DIR)/review.log && \
-	    grep -q '^BENCH PASS' $(R5_LONG_DIR)/review.log && ! grep -q 'BENCH FAIL' $(R5_LONG_DIR)/review.log; then \
-	    echo "PASS: r5 long"; \
-	else \
-	    grep -E '^(CHECK FAILED|MISMATCH)' $(R5_LONG_DIR)/review.log | head -5; \
-	    echo "FAIL: r5 long, log in $(R5_LONG_DIR)/review.log"; exit 1; \
-	fi
+	@for seed in $(R5_SEEDS); do \
+	    $(call r5_run,$(BENCH_FILES),$$seed,$(R5_CYCLES),$(R5_LONG_DIR)/seed_$$seed) & \
+	done; wait
+	@python3 scripts/r5_summary.py --hits $$((4 * $(R5_CYCLES))) --expect pass --output $(R5_LONG_DIR)/summary.txt \
+	    --title "R5 over $$((4 * $(R5_CYCLES))) hits, review run, $(BENCH_TB)" \
+	    $(foreach seed,$(R5_SEEDS),$(R5_LONG_DIR)/seed_$(seed).log) && echo "PASS: r5 long" || \
+	    { echo "FAIL: r5 long, logs in $(R5_LONG_DIR)"; exit 1; }
+
+# Copies of the design and the model floor the signed tap step, the fault of
+# finding R5. Each run must fail the criterion and nothing else, which is this
+# check's pass.
+check-r5-fault:
+	$(call need_files,$(BENCH_FILES) $(R5_FAULT_PATCH) scripts/r5_summary.py,r5 fault)
+	@rm -rf $(R5_FAULT_DIR) && mkdir -p $(R5_FAULT_DIR)/src/rtl $(R5_FAULT_DIR)/src/model
+	@cp $(RTL) $(R5_FAULT_DIR)/src/rtl/ && cp $(BENCH_MODEL) $(R5_FAULT_DIR)/src/model/npml_model.sv
+	@patch -p1 -s -d $(R5_FAULT_DIR)/src < $(R5_FAULT_PATCH) || \
+	    { echo "r5 fault: $(R5_FAULT_PATCH) does not apply"; echo "FAIL: r5 fault"; exit 1; }
+	@for cycles in $(R5_FAULT_CYCLES); do \
+	    $(call r5_run,$(R5_FAULT_FILES),$(R5_FAULT_SEED),$$cycles,$(R5_FAULT_DIR)/hits_$$((4 * cycles))) & \
+	done; wait
+	@status=0; for cycles in $(R5_FAULT_CYCLES); do \
+	    python3 scripts/r5_summary.py --hits $$((4 * cycles)) --expect fail \
+	        --output $(R5_FAULT_DIR)/summary_$$((4 * cycles)).txt \
+	        --title "R5 floor-shift fault, review run, seed $(R5_FAULT_SEED)" \
+	        $(R5_FAULT_DIR)/hits_$$((4 * cycles)).log || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS: r5 fault"; else echo "FAIL: r5 fault, logs in $(R5_FAULT_DIR)"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain

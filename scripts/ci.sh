@@ -59,10 +59,11 @@ step early            bash -c "signoff run signoff/npml.toml -j 8 --early build/
                           grep -q '^SIGNOFF PARTIAL' $SIGNOFF_LOG"
 
 # ----------------------------------------------------------------------------
-# Bench at eight conditions, counter wrap, R5 over 10^6 hits
+# Bench at eight conditions, counter wrap, R5 criterion and its fault
 # ----------------------------------------------------------------------------
 
-step bench-checks     make check-conditions8 check-counter-wrap check-r5-long
+step bench-checks     make check-conditions8 check-counter-wrap check-r5-long check-r5-fault \
+                          R5_SEEDS=4 R5_FAULT_CYCLES=25000
 
 # ----------------------------------------------------------------------------
 # Surviving mutants, proof and comparison

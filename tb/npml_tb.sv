@@ -1813,6 +1813,8 @@ module npml_tb #(
   int     watch_mae [$];
   longint watch_tap_sum [3];
   int     watch_tap_peak [3];
+  int     watch_tap_low [3];
+  int     watch_tap_high [3];
   int     watch_hits;
   bit     watch_on;
 
@@ -1828,6 +1830,10 @@ module npml_tb #(
             watch_tap_sum[i] += tap;
             if ((tap < 0 ? -tap : tap) > watch_tap_peak[i])
               watch_tap_peak[i] = (tap < 0 ? -tap : tap);
+            if (tap < watch_tap_low[i])
+              watch_tap_low[i] = tap;
+            if (tap > watch_tap_high[i])
+              watch_tap_high[i] = tap;
           end
         end
 
@@ -1838,8 +1844,87 @@ module npml_tb #(
     for (int i = 0; i < 3; i++) begin
       watch_tap_sum[i]  = 0;
       watch_tap_peak[i] = 0;
+      watch_tap_low[i]  = 512;
+      watch_tap_high[i] = -513;
     end
     watch_on = 1'b1;
+  endtask
+
+  // R5 criterion, in bus LSB: the fixed point of each tap, and at 10^5 and 10^6 hits the
+  // expected run mean from a cleared row and the bounds on the mean and peak offsets
+  localparam real R5_FIXED [3]        = '{-0.94, 0.56, 0.00};
+  localparam real R5_MEAN_100000 [3]  = '{-0.30, 0.20, 0.01};
+  localparam real R5_MEAN_1000000 [3] = '{-0.82, 0.50, 0.01};
+  localparam real R5_MEAN_BOUND [2]   = '{2.75, 2.25};
+  localparam real R5_PEAK_BOUND [2]   = '{5.0, 7.0};
+
+  function automatic int r5_column(int hits);
+    case (hits)
+      100000:  return 0;
+      1000000: return 1;
+      default: return -1;
+    endcase
+  endfunction
+
+  // The peak bound of 3 LSB on |tap| that the criterion replaced is still reported, and
+  // fails nothing.
+  task automatic judge_r5();
+    int  hits;
+    int  column;
+    real expected [3];
+    real mean_bound;
+    real peak_bound;
+    real mean;
+    real peak;
+    bit  previous_met;
+    bit  criterion_met;
+    string previous_text;
+    string criterion_text;
+
+    hits = 4 * watch_hits;
+    previous_met = 1'b1;
+    for (int i = 0; i < 3; i++)
+      if (watch_tap_peak[i] > 3) begin
+        previous_met = 1'b0;
+        $display("  R5 previous bound: tap %0d reached %0d LSB, over 3 (information)", i + 1, watch_tap_peak[i]);
+      end
+
+    column = r5_column(hits);
+    criterion_met = column >= 0;
+    if (criterion_met) begin
+      mean_bound = R5_MEAN_BOUND[column];
+      peak_bound = R5_PEAK_BOUND[column];
+      for (int i = 0; i < 3; i++)
+        expected[i] = (column == 0) ? R5_MEAN_100000[i] : R5_MEAN_1000000[i];
+    end else begin
+      report_failure($sformatf("R5 criterion has no bounds for %0d hits", hits));
+    end
+    for (int i = 0; i < 3 && watch_hits > 0; i++) begin
+      mean = real'(watch_tap_sum[i]) / real'(watch_hits);
+      peak = R5_FIXED[i] - real'(watch_tap_low[i]);
+      if (real'(watch_tap_high[i]) - R5_FIXED[i] > peak)
+        peak = real'(watch_tap_high[i]) - R5_FIXED[i];
+      $display("  R5 tap %0d: mean %0.3f, offset %0.3f from %0.3f (bound %0.2f); values %0d to %0d, peak offset %0.2f from %0.2f (bound %0.2f)",
+               i + 1, mean, mean - expected[i], expected[i], mean_bound, watch_tap_low[i], watch_tap_high[i], peak,
+               R5_FIXED[i], peak_bound);
+      // a value on a bound meets it, within the rounding of reals
+      if (mean - expected[i] > mean_bound + 1.0e-6 || expected[i] - mean > mean_bound + 1.0e-6) begin
+        criterion_met = 1'b0;
+        report_failure($sformatf("R5 criterion: tap %0d mean offset %0.3f exceeds %0.2f LSB", i + 1,
+                                 mean - expected[i], mean_bound));
+      end
+      if (peak > peak_bound + 1.0e-6) begin
+        criterion_met = 1'b0;
+        report_failure($sformatf("R5 criterion: tap %0d peak offset %0.2f exceeds %0.2f LSB", i + 1, peak,
+                                 peak_bound));
+      end
+    end
+    previous_text  = previous_met ? "met" : "exceeded";
+    criterion_text = criterion_met ? "pass" : "FAIL";
+    $display("R5 hits %0d mean %0.3f %0.3f %0.3f low %0d %0d %0d high %0d %0d %0d previous %s criterion %s", hits,
+             real'(watch_tap_sum[0]) / real'(watch_hits), real'(watch_tap_sum[1]) / real'(watch_hits),
+             real'(watch_tap_sum[2]) / real'(watch_hits), watch_tap_low[0], watch_tap_low[1], watch_tap_low[2],
+             watch_tap_high[0], watch_tap_high[1], watch_tap_high[2], previous_text, criterion_text);
   endtask
 
   task automatic clear_rows();
@@ -2044,9 +2129,7 @@ module npml_tb #(
              watch_tap_peak[0], watch_tap_peak[1], watch_tap_peak[2],
              real'(watch_tap_sum[0]) / real'(watch_hits), real'(watch_tap_sum[1]) / real'(watch_hits),
              real'(watch_tap_sum[2]) / real'(watch_hits));
-    for (int i = 0; i < 3; i++)
-      if (watch_tap_peak[i] > 3)
-        report_failure($sformatf("tap %0d drifted %0d LSB from its optimum", i + 1, watch_tap_peak[i]));
+    judge_r5();
     drain();
     write_expect(CTRL, 32'h1E, 1'b0);
 
