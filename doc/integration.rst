@@ -247,16 +247,66 @@ worst cell on both rails           history SRAM, west edge,         history SRAM
 The analyses hold every M7 strap at the supply along its full length, so
 these are the drops from the block's pins to its cells. At the same power and
 the same SRAM pin, the hand-off report reads 8% more drop than the sign-off on
-VDD and 11% more on VSS. The difference lies in the two grid analyses and has
-not been traced (C4, section 6).
+VDD and 11% more on VSS.
+
+The record I1 (``runs/i1_ir_trace.rst``) traced the difference by running
+the hand-off analysis again on the S6 layout with one input changed at a
+time. Both analyses assign the same power to every instance, hold the same M7
+shapes at the supply and take the kit's resistances from ``setRC.tcl``, and
+the difference lies in how an SRAM's current is put on its supply pin. The
+hand-off gives each pin shape of an SRAM an even share of its current. The
+sign-off joins all shapes of the pin in one node, so the grid sets the
+shares, and the shapes next to the M5 to M6 vias take the most. The shares
+on the 44 VDD shapes of the history SRAM are listed below, from the current
+files of both analyses.
+
+=================================  ===============================  ===============================
+Figure                             Sign-off, run S11                Hand-off analysis, I1
+=================================  ===============================  ===============================
+current of the history SRAM        12.16 mA                         12.16 mA
+current of one VDD pin shape       0.188 to 0.431 mA                0.276 mA
+=================================  ===============================  ===============================
+
+The worst drops of the re-runs are listed below. Each row changes one input
+of the hand-off analysis, and the worst pin stays at the history SRAM. The
+analysis of OpenROAD, which the sign-off runs, joins the pin shapes as the
+sign-off does.
+
+==================================================  ==========  ==========
+Hand-off analysis, run I1                           VDD (mV)    VSS (mV)
+==================================================  ==========  ==========
+as in ``npml_ir.rpt``                               9.62        9.54
+instance powers of the sign-off's power report      9.62        9.54
+resistances sourced from the kit's ``setRC.tcl``    9.62        9.54
+grid read from the DEF instead of the database      9.62        9.54
+SRAM currents alone                                 9.47        9.41
+analysis of OpenROAD                                8.87        8.63
+analysis of OpenROAD, SRAM currents alone           8.76        8.53
+sign-off, runs S6 and S11                           8.88        8.63
+==================================================  ==========  ==========
+
+The SRAMs' own currents make 0.71 mV of the 0.75 mV between the two analyses
+on VDD and 0.88 mV of the 0.91 mV on VSS. The rest comes from the cells,
+whose rails the two analyses divide into different nodes. Away from the
+history SRAM the hand-off reads a median 2% more drop at a cell.
+
+Neither analysis is wrong, and both feed the block alike. The chip must
+budget with the hand-off figures, 1.37% on VDD and 1.36% on VSS. The one
+node of the sign-off acts as an ideal grid inside the SRAM that moves its
+current to the best-fed pin shapes. The kit's SRAMs are abstracts without a
+layout, so no such grid is known, and the array draws its current over its
+whole area, as the even shares assume. The sign-off figures remain those
+signed off against the 2% limit, and both sets meet it. The hand-off report
+of the 1.1 layout gives the same worst drops, 9.62 mV and 9.54 mV at
+30.40 mW (I1), where the 1.1 sign-off of run S11 reads 8.88 mV and 8.63 mV.
 
 The drop in the chip's grid down to the M7 straps adds to these figures at
-every cell, and so does the drop along the straps between two M8 crossings.
-The specification gives the block 2% of each rail and the chip's grid a share
-of its own (section 9). Where the chip budgets the total drop at the cells
-against the same 2% of each rail, its grid may drop at most 0.73% (5.1 mV) on
-VDD and 0.77% (5.4 mV) on VSS with the sign-off figures, or 0.63% (4.4 mV)
-and 0.64% (4.5 mV) with those of the hand-off report.
+every cell, and so does the drop along the straps between two M8 crossings,
+which neither analysis models. The specification gives the block 2% of each
+rail and the chip's grid a share of its own (section 9). Where the chip
+budgets the total drop at the cells against the same 2% of each rail, its
+grid may drop at most 0.63% (4.4 mV) on VDD and 0.64% (4.5 mV) on VSS. The
+sign-off figures would leave 0.73% (5.1 mV) and 0.77% (5.4 mV).
 
 
 5  Clocks and Resets

@@ -347,12 +347,17 @@ foreach {inst_name master} $macros {
     lappend macro_rows [list $name $master [expr {[dict get $liberty_power $name] * 1e3}] [dict get $macro_power $master]]
 }
 
-# The kit gives M8 and M9 no resistance, which stops the analysis; these are
-# the values of its extraction rules.
+# Grid resistances are the kit's, as the sign-off takes them, and not what
+# the layout database kept. The kit gives M8 and M9 no resistance, which stops
+# the analysis; these are the values of its extraction rules.
+source $rc_script
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 
-# Fed over the M7 straps, which are the block's supply pins
+# Fed over the M7 straps, which are the block's supply pins. The layout tool
+# gives each supply pin shape of an SRAM an even share of its current, where
+# the sign-off joins the shapes in one node and reads less drop at the SRAMs
+# (Danderyd-NPML Integration Notes, section 4.2).
 set supply_voltage 0.70
 set_pdnsim_net_voltage -net VDD -voltage $supply_voltage
 set_pdnsim_net_voltage -net VSS -voltage 0.0
@@ -398,6 +403,8 @@ puts $report [format "  %-18s %s" constraints "func mode, parasitics of npml.spe
 puts $report [format "  %-18s %s" activity "workload run of the bench on the final netlist, [format %.1f [expr {$duration / 1e6}]] us"]
 puts $report [format "  %-18s %s" "" "[file tail $activity_file], $nets nets, [format %.1f $coverage]% of the pins"]
 puts $report [format "  %-18s %s" sources "every M7 shape of the net (the block's supply pins)"]
+puts $report [format "  %-18s %s" resistances "[file tail $rc_script] of the kit"]
+puts $report [format "  %-18s %s" "SRAM currents" "an even share on each supply pin shape"]
 puts $report [format "  %-18s %.2f mW" "cell power" [expr {$cell_power * 1e3}]]
 foreach row $macro_rows {
     lassign $row name master liberty_milliwatts spec_milliwatts
