@@ -33,6 +33,7 @@ include scripts/integration.mk
 include scripts/timing.mk
 include eco/eco1.mk
 include scripts/handshake.mk
+include scripts/powerup.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -66,15 +67,29 @@ signoff: layout eco1
 	    > $(SIGNOFF_RUNS)/npml_eco1.log 2>&1 & eco1_run=$$!; \
 	wait $$npml_run || status=1; wait $$eco1_run || status=1; \
 	cat $(SIGNOFF_RUNS)/npml.log $(SIGNOFF_RUNS)/npml_eco1.log; \
-	$(MAKE) --no-print-directory checks SCAN_NETLIST=$(BUILD)/final/npml.v \
-	    CHECK_DEF=$(BUILD)/final/npml.def || status=1; \
-	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	for group in $(SIGNOFF_GROUPS); do \
+	    ( $(MAKE) --no-print-directory $(SIGNOFF_KEEP) $(SIGNOFF_GROUP_$$group) > $(SIGNOFF_RUNS)/$$group.log 2>&1; \
+	      echo $$? > $(SIGNOFF_RUNS)/$$group.status ) & \
+	done; wait; \
+	for group in $(SIGNOFF_GROUPS); do \
+	    echo "==== $$group"; cat $(SIGNOFF_RUNS)/$$group.log; \
+	    [ "$$(cat $(SIGNOFF_RUNS)/$$group.status 2>/dev/null)" = 0 ] || { echo "FAIL: $$group"; status=1; }; \
+	done; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory eco1-check-views || status=1; \
 	$(MAKE) --no-print-directory check-mutant-proofs check-mutant-91-scan || status=1; \
-	$(MAKE) --no-print-directory check-handshake-proof || status=1; \
 	$(MAKE) --no-print-directory check-layout-digests || status=1; \
 	exit $$status
+
+# The own checks of both layouts, the power-up runs and the handshake proof run
+# side by side on cores of their own. The patched sources stand ready by then,
+# and no group may rebuild them under another.
+SIGNOFF_GROUPS        = checks eco1-checks powerup handshake
+SIGNOFF_KEEP          = -o $(ECO1)/design.json -o $(ECO1)/src.sum
+SIGNOFF_GROUP_checks      = checks SCAN_NETLIST=$(BUILD)/final/npml.v CHECK_DEF=$(BUILD)/final/npml.def CHECK_CPUS=8-11
+SIGNOFF_GROUP_eco1-checks = eco1-checks CHECK_CPUS=0-3
+SIGNOFF_GROUP_powerup     = check-powerup check-powerup-netlist POWERUP_CPUS=4-7
+SIGNOFF_GROUP_handshake   = -j3 check-handshake-proof HANDSHAKE_CPUS=12-14
 
 # ----------------------------------------------------------------------------
 # Layout digests

@@ -6,8 +6,8 @@
        "+test=workload",
 -      "+test=resets",
 -      "+test=handshake",
-+      "+test=resets +pclk_ratio=10",
-+      "+test=handshake +pclk_ratio=23.3",
++      "+test=resets +pclk_ratio=10 +powerup=presetn_first",
++      "+test=handshake +pclk_ratio=23.3 +powerup=rst_n_first",
        "+test=registers",
        "+test=context",
        "+test=saturation",
@@ -16,16 +16,16 @@
 -      "+test=random +seed=2",
 -      "+test=busy +clk_ns=25",
 -      "+test=short_core_reset"
-+      "+test=random +seed=2 +pclk_ratio=1.73",
-+      "+test=busy +pclk_ratio=0.37",
-+      "+test=ratio +pclk_ratio=0.125",
-+      "+test=ratio +pclk_ratio=64"
++      "+test=random +seed=2 +pclk_ratio=1.73 +powerup=together",
++      "+test=busy +pclk_ratio=0.37 +powerup=rst_n_first",
++      "+test=ratio +pclk_ratio=0.125 +powerup=presetn_first",
++      "+test=ratio +pclk_ratio=64 +powerup=presetn_first"
      ]
    },
    "spec": "doc/specification.rst",
 --- a/tb/npml_tb.sv
 +++ b/tb/npml_tb.sv
-@@ -172,31 +172,53 @@
+@@ -172,31 +172,59 @@
      forever #(period_ns / 2.0) clk = ~clk;
    end
  
@@ -35,6 +35,8 @@
 +  // that they stay small against its period.
 +  real pclk_rise_ns;
 +  real pclk_next_rise_ns;
++  real pclk_fall_ns;
++  real pclk_next_fall_ns;
 +
    initial begin
      real next_edge;
@@ -55,7 +57,11 @@
 -      next_edge = next_edge + pclk_half_ns + 0.0137;
 +      if (pclk)
 +        pclk_rise_ns = $realtime;
++      else
++        pclk_fall_ns = $realtime;
 +      next_edge = next_edge + pclk_half_ns + drift;
++      if (pclk)
++        pclk_next_fall_ns = next_edge;
        if (!pclk) begin
 -        quarter = period_ns / 2.0;
          phase = next_edge - quarter * $floor(next_edge / quarter);
@@ -87,7 +93,7 @@
  
    // ==========================================================================
    // Random numbers
-@@ -438,6 +460,52 @@
+@@ -438,6 +466,52 @@
      end
  
    // ==========================================================================
@@ -140,7 +146,7 @@
    // APB master
    // ==========================================================================
  
-@@ -455,37 +523,122 @@
+@@ -455,37 +529,122 @@
        apb_pwrite <= 1'(next_random(rng_apb));
      end
  
@@ -268,7 +274,7 @@
      end
    endtask
  
-@@ -538,6 +691,13 @@
+@@ -538,6 +697,13 @@
      repeat (count) @(negedge pclk);
    endtask
  
@@ -282,7 +288,7 @@
    task automatic pulse_core_reset(int cycles);
      @(negedge clk);
      rst_n = 1'b0;
-@@ -559,13 +719,24 @@
+@@ -559,13 +725,24 @@
      presetn = 1'b1;
    endtask
  
@@ -307,7 +313,7 @@
      check_core = 1'b1;
      check_apb  = 1'b1;
      wait_pclk(1);
-@@ -794,13 +965,18 @@
+@@ -794,13 +971,18 @@
          rst_n = 1'b1;
        end
        begin
@@ -331,7 +337,7 @@
          apb_release();
        end
      join
-@@ -896,11 +1072,14 @@
+@@ -896,11 +1078,14 @@
      @(negedge clk);
      test_mode = 1'b1;
      stream(SMP_CHANNEL, DEC_ALIGNED, 0);
@@ -347,7 +353,7 @@
            apb_transfer(1'b0, CTRL, 32'h0, k % 2 == 1);
            apb_release();
          end
-@@ -919,10 +1098,38 @@
+@@ -919,10 +1104,38 @@
      wait_handshake_idle();
      bench_delay = 16;
      wait_cycles(30);
@@ -386,7 +392,7 @@
      drain();
      write_expect(CTRL, 32'h1E, 1'b0);
      @(negedge clk);
-@@ -965,14 +1172,15 @@
+@@ -965,14 +1178,15 @@
      stream(SMP_CHANNEL, DEC_ALIGNED, 0);
  
      // rst_n falls within a pclk cycle of the slave seeing the acknowledge, after the write
@@ -405,7 +411,7 @@
            apb_release();
          end
          begin
-@@ -992,20 +1200,24 @@
+@@ -992,20 +1206,24 @@
  
      // A one-cycle rst_n pulse meets a CTRL write that sets ADAPT_EN. At 1 ns after the
      // request rises the clk side has not yet taken it, and the request is still up when
@@ -435,7 +441,7 @@
            apb_release();
          end
          begin
-@@ -1023,7 +1235,19 @@
+@@ -1023,7 +1241,19 @@
        join
        wait_handshake_idle();
        wait_pclk(5);
@@ -456,7 +462,7 @@
        write_expect(MAP0, 32'h0123_4567, 1'b0);
        command(1, 6);
        write_expect(MAP0, MAP0_RESET, 1'b0);
-@@ -2216,14 +2440,15 @@
+@@ -2299,14 +2529,15 @@
    // ==========================================================================
  
    // A one-cycle rst_n pulse falls in the pclk cycle before edge n, and the access starts at
@@ -477,7 +483,7 @@
      start_case("access_starting_after_a_short_core_reset");
      stream(SMP_CHANNEL, DEC_ALIGNED, 0);
      for (int skip = 0; skip < 7; skip++)
-@@ -2239,30 +2464,28 @@
+@@ -2322,30 +2553,28 @@
            begin
              @(negedge pclk);
              wait_pclk(skip);
@@ -523,7 +529,7 @@
            write_expect(IRQ_EN, 32'h0, 1'b0);
        end
      drain();
-@@ -2270,12 +2493,528 @@
+@@ -2353,12 +2582,649 @@
    endtask
  
    // ==========================================================================
@@ -640,13 +646,16 @@
 +  endtask
 +
 +  // A reset port must not change at a rising edge, where the model and the RTL could take it
-+  // in a different order
++  // in a different order. It also keeps clear of the falling edges of pclk, after which the
++  // master looks at presetn: in Verilator a presetn pulse in the time step of that look reached
++  // the master but neither the design nor the model.
 +  task automatic clear_of_edges();
 +    real guard;
 +    guard = 0.08 * fast_period();
 +    repeat (12) begin
 +      if ($realtime - clk_rise_ns > guard && clk_rise_ns + period_ns - $realtime > guard &&
-+          $realtime - pclk_rise_ns > guard && (pclk || pclk_next_rise_ns - $realtime > guard))
++          $realtime - pclk_rise_ns > guard && (pclk || pclk_next_rise_ns - $realtime > guard) &&
++          $realtime - pclk_fall_ns > guard && (!pclk || pclk_next_fall_ns - $realtime > guard))
 +        return;
 +      #(guard);
 +    end
@@ -1041,6 +1050,124 @@
 +  endtask
 +
 +  // ==========================================================================
++  // Run: power-up
++  // ==========================================================================
++
++  // +powerup=ORDER makes the first reset the power-up under test, released in that order
++  // (presetn_first, rst_n_first or together), the later port +powerup_gap periods of the slower
++  // clock after the earlier one.
++  string       powerup_order;
++  real         powerup_gap;
++  bit          powerup_shown;
++  logic        powerup_error;
++  int          powerup_row;
++  logic [31:0] powerup_value;
++
++  // 22 Tc + 17 Tp after the later of P0 and the release of rst_n, in edges of the slower clock
++  function automatic int powerup_bound();
++    return int'($ceil((22.0 * period_ns + 34.0 * pclk_half_ns) / slow_period() - 0.001));
++  endfunction
++
++  // The release comes a little after a falling edge of pclk, where the master looks at presetn
++  task automatic powerup_release();
++    @(negedge pclk);
++    #(0.1 * fast_period());
++    clear_of_edges();
++    case (powerup_order)
++      "presetn_first": begin
++        presetn = 1'b1;
++        #(powerup_gap * slow_period());
++        clear_of_edges();
++        rst_n = 1'b1;
++      end
++      "rst_n_first": begin
++        rst_n = 1'b1;
++        #(powerup_gap * slow_period());
++        clear_of_edges();
++        presetn = 1'b1;
++      end
++      default: begin
++        rst_n   = 1'b1;
++        presetn = 1'b1;
++      end
++    endcase
++  endtask
++
++  // A row write with its P0 at the fourth pclk edge after presetn rises. The slave first serves
++  // it two edges later, where the watch shows rst_n if rst_n rose after the second pclk edge
++  // after presetn.
++  task automatic powerup_access();
++    logic [31:0] data;
++    string       shown_text;
++    powerup_row   = pick(0, CONDITIONS - 1);
++    powerup_value = 32'(pick(1, 524287));
++    apb_transfer(1'b1, row_address(powerup_row, 0), powerup_value);
++    apb_release();
++    powerup_error = last_error;
++    powerup_shown = rst_n !== 1'b1 || core_rise_pclk >= apb_rise_pclk + 2;
++    shown_text = powerup_shown ? "shown" : "released";
++    $display("powerup: order %s gap %0.2f, P0 at pclk edge %0d after presetn rose, rst_n %s, pslverr %b, wait %0d of %0d edges",
++             powerup_order, powerup_gap, p0_pclk - apb_rise_pclk, shown_text, powerup_error, last_wait_edges,
++             powerup_bound());
++    $display("FIGURE powerup_wait_edges %0d", last_wait_edges);
++    if (last_aborted)
++      report_failure("power-up transfer abandoned");
++    else if (p0_pclk != apb_rise_pclk + 4)
++      report_failure($sformatf("power-up transfer had P0 at pclk edge %0d after presetn rose", p0_pclk - apb_rise_pclk));
++    if (powerup_error !== 1'b0 && (powerup_error !== 1'b1 || !powerup_shown))
++      report_failure($sformatf("power-up transfer with rst_n released ended with pslverr %b", powerup_error));
++    if (last_wait_edges > powerup_bound())
++      report_failure($sformatf("power-up transfer ended %0d edges of the slower clock after P0 or the release of rst_n, bound %0d",
++                               last_wait_edges, powerup_bound()));
++
++    // took effect exactly when it ended without error, read once the watch has fallen
++    wait (rst_n === 1'b1);
++    wait_pclk(6);
++    apb_read(row_address(powerup_row, 0), data);
++    if (last_error !== 1'b0 || data !== (powerup_error === 1'b0 ? powerup_value : 32'h0))
++      report_failure($sformatf("row %0d read %h pslverr %b after the power-up write of %h ended with pslverr %b",
++                               powerup_row, data, last_error, powerup_value, powerup_error));
++  endtask
++
++  // Held as reset_all holds, and the sample stream runs from the first clk edge after rst_n rises
++  task automatic power_up();
++    real held_until;
++    start_case({"power_up_", powerup_order});
++    rst_n   = 1'b0;
++    presetn = 1'b0;
++    held_until = $realtime + 12.0 * (2.0 * pclk_half_ns + period_ns);
++    wait_pclk(3);
++    wait (model.core_reset === 1'b1);
++    if (pclk_ratio > 0.0)
++      wait_cycles(30);
++    repeat (2) @(negedge clk);
++    if ($realtime < held_until)
++      #(held_until - $realtime);
++    check_core = 1'b1;
++    check_apb  = 1'b1;
++    stream(SMP_CHANNEL, DEC_ALIGNED, 0);
++    fork
++      powerup_release();
++      powerup_access();
++    join
++  endtask
++
++  task automatic run_powerup();
++    logic [31:0] data;
++    start_case("accesses_after_power_up");
++    read_expect(ID, {16'h4E50, 8'h01, 8'(CONDITIONS)}, 1'b0);
++    write_expect(IRQ_EN, 32'h5, 1'b0);
++    read_expect(IRQ_EN, 32'h5, 1'b0);
++    apb_read(STATUS, data);
++    apb_read(ALIGN_COUNT, data);
++    write_expect(CTRL, CTRL_ALL, 1'b0);
++    wait_cycles(200);
++    write_expect(CTRL, 32'h1E, 1'b0);
++    write_expect(STATUS, 32'h7, 1'b0);
++    drain();
++  endtask
++
++  // ==========================================================================
    // Final report
    // ==========================================================================
  
@@ -1052,7 +1179,7 @@
      $display("CASES RUN:%s", case_list);
      if (errors == 0) begin
        $display("BENCH PASS");
-@@ -2301,7 +3040,12 @@
+@@ -2384,7 +3250,12 @@
      if (!$value$plusargs("clk_ns=%f", period_ns))
        if (!$value$plusargs("period_ns=%f", period_ns))
          period_ns = 1.0;
@@ -1066,7 +1193,7 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
-@@ -2336,6 +3080,9 @@
+@@ -2419,6 +3290,9 @@
      measure_cycles = 0;
      apb_busy = 1'b0;
      apb_abort = 1'b0;
@@ -1076,13 +1203,35 @@
      apb_idle_noise = 1;
      apb_psel = 1'b0;
      apb_penable = 1'b0;
-@@ -2369,9 +3116,15 @@
+@@ -2451,10 +3325,36 @@
+     end
  
      $display("npml bench: test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
-     reset_all();
-+    if (pclk_ratio > 0.0)
+-    reset_all();
++    if (!$value$plusargs("powerup=%s", powerup_order))
++      powerup_order = (test_name == "powerup") ? "together" : "";
++    if (!$value$plusargs("powerup_gap=%f", powerup_gap))
++      powerup_gap = 6.0;
++
++    // A power-up case ahead of another run is followed by a plain reset, so that the run starts
++    // from the state and the random stream that it has without it
++    if (powerup_order != "") begin
++      longint unsigned saved_main;
++      saved_main = rng_main;
++      power_up();
++      if (test_name != "powerup") begin
++        drain();
++        clear_of_edges();
++        reset_all();
++        rng_main = saved_main;
++      end
++    end else begin
++      reset_all();
++    end
++    if (pclk_ratio > 0.0 && test_name != "powerup")
 +      run_ratio();
      case (test_name)
++      "powerup":    run_powerup();
 +      "ratio":      ;
        "workload":   run_workload();
 -      "resets":     run_resets();
@@ -1093,7 +1242,7 @@
        "handshake":  run_handshake();
        "registers":  run_registers();
        "context":    run_context();
-@@ -2379,7 +3132,6 @@
+@@ -2462,7 +3362,6 @@
        "review":     run_review();
        "random":     run_random();
        "busy":       run_busy();
