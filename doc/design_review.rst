@@ -208,7 +208,8 @@ cases through it at the ratio extremes, with pulses of any width and
 synchronizers resolving one edge late, and the later ones also coded its rules
 as a cycle simulation. Five rounds were needed, and the formal check of the
 handshake (``make check-handshake-proof``) found two more faults after the
-fifth. The sign-off's gate-level runs then found one more (R31). The findings
+fifth. The sign-off's gate-level runs then found one more (R31), and the
+power-up runs of release 1.1.1 another (R32). The findings
 are listed below, each with the scheme it was found in and the fix now in the
 specification.
 
@@ -369,3 +370,21 @@ specification.
        handshake settles from any state (specification, section 7.2).
      - The sign-off's gate-level runs (three random starts and all ones),
        ``make check-handshake-proof``
+   * - R32
+     - A transfer started in the first ``pclk`` cycle after the power-up
+       reset, with ``rst_n`` released three or more ``pclk`` periods after
+       ``presetn``, ends in error without effect when the request register
+       leaves the reset low, and completes after the first down request when
+       it leaves it high, because an abandoned request held back every
+       access. The outcome followed a power-up value, not the ports. Found by
+       ``make check-powerup`` on the RTL and the netlist: 16 of 60 RTL runs
+       and 9 of 27 netlist runs failed against the model, which starts the
+       register unknown.
+     - minor
+     - An access other than ID that the watch shows in a ``clk`` reset ends
+       with ``apb_pslverr`` in its first access cycle also while an abandoned
+       request stands, so the first transfer ends in error whatever the
+       register holds (specification, section 7.2).
+     - ``make check-powerup`` and ``make check-powerup-netlist`` (three
+       release orders at four and three ratios, random starts), the power-up
+       runs of the testbench, ``make check-handshake-proof``

@@ -65,10 +65,11 @@ A sample group is taken at each ``clk`` edge at which ``smp_valid`` is high,
 and a decision group at each edge at which ``dec_valid`` is high. There is no
 backpressure. The decision group taken at edge t belongs to the sample group
 taken at edge t - ``DECISION_DELAY``. Edges are counted from edge 0, the first
-edge at which the synchronized ``clk`` reset is inactive. It is the fifth
-``clk`` edge after ``rst_n`` rises, or the sixth when ``rst_n`` rises close to
-an edge (Danderyd-NPML Specification, section 7.2). In release 1.0, which
-stretched the reset, it was the 68th or the 69th.
+edge at which the synchronized ``clk`` reset is inactive. In release 1.1 it
+follows the exchange that ends the ``clk`` reset, at the earliest about ten
+``clk`` edges and five ``pclk`` edges after ``rst_n`` rises, and samples before
+it are ignored (Danderyd-NPML Specification, section 7.2). In release 1.0,
+which stretched the reset, it was the 68th or the 69th.
 
 ==============================================  ========================================================
 Case                                            Outcome
@@ -468,9 +469,21 @@ an effect, as a SAVE that the reset cut short (section 7).
        slave holds the request, its address and its data until it sees the
        acknowledge or the down request.
    * - first access after ``presetn`` is released
-     - waits until any abandoned request is finished, the acknowledge and
+     - ends with ``apb_pslverr`` in its first access cycle if the watch
+       shows ``rst_n`` asserted and the access is not to ID. Otherwise it
+       waits until any abandoned request is finished, the acknowledge and
        the down request are seen low and the ready flag high, then proceeds
        normally
+   * - first access after power-up, with P0 at the fourth P edge after
+       ``presetn`` rises
+     - completes normally if ``rst_n`` is released with ``presetn`` or
+       before it. If ``rst_n`` is released three or more P periods after
+       ``presetn``, it ends with ``apb_pslverr`` three P edges after P0 and
+       has no effect. A release in between gives one of these outcomes. The
+       outcome does not depend on the power-up state of the registers. The
+       transfer ends within 22 ``clk`` periods and 17 ``pclk`` periods
+       after the later of P0 and the release of ``rst_n`` (Danderyd-NPML
+       Specification, section 7.2).
 
 The ``clk`` reset lasts from the second or third ``clk`` edge after ``rst_n``
 falls until the slave has acknowledged it and the synchronizer has released,

@@ -390,7 +390,9 @@ ready synchronizers in ``pclk`` have no ``pclk`` reset, because a request
 dropped at once by ``presetn`` could still be travelling through the ``clk``
 synchronizer when the next one rises. A request open at a ``pclk`` reset is
 abandoned instead. The slave drops it without a response once it sees the
-acknowledge or the down request high, and serves no access before. The APB
+acknowledge or the down request high, and serves no access before, except
+that an access other than ID that the watch shows in a ``clk`` reset ends
+with ``apb_pslverr`` in its first access cycle, as at any other time. The APB
 master must be reset by ``presetn`` too. It abandons a transfer in progress
 when ``presetn`` falls and starts none before the fourth ``pclk`` edge after
 ``presetn`` rises, because the slave takes its reset only at the second or
@@ -402,11 +404,36 @@ together (12 Tc + 12 Tp, with Tc and Tp the ``clk`` and ``pclk`` periods).
 From any state of the registers a down request left
 high then finishes its exchange in reset, and the down request, the
 acknowledge and their synchronizers are low within 10 Tc + 8 Tp, so every
-power-up ends in the same state and its release takes one full exchange. A
+power-up releases the ``clk`` reset through one full exchange. A
 shorter power-up reset is safe too, but its release can come one exchange
 earlier. A four-state simulation of the netlist keeps the unknown value of
 power-up in the loop of the down request and the acknowledge, so simulations
 of the netlist start the registers from random two-state values.
+
+The request register has no reset, and the power-up reset drops it only if
+the acknowledge or the down request is seen high, so it can leave the reset
+high and stand as an abandoned request. The first transfer after power-up,
+with its P0 at the fourth ``pclk`` edge after ``presetn`` rises, ends as given
+below whatever the register's value, because an abandoned request holds back
+only the accesses that the watch lets through. The transfer ends within
+22 Tc + 17 Tp after the later of P0 and the release of ``rst_n``, the path of
+the first transfer after ``rst_n`` in section 11.8 (25, 39 and 18 edges of the
+slower clock at Tp = Tc/8, Tc and 64 Tc).
+
+==============================  ====================================================================
+Release of ``rst_n``            First transfer after power-up
+==============================  ====================================================================
+with or before ``presetn``      waits for the exchange that releases the ``clk`` reset, then
+                                completes without error, and the access takes effect
+3 Tp or more after ``presetn``  the watch still shows ``rst_n``, and the transfer ends with
+                                ``apb_pslverr`` three edges after P0 without effect
+under 3 Tp after ``presetn``    as the first row if the watch has fallen when the slave serves
+                                it, else as the second
+==============================  ====================================================================
+
+Release 1.1 as first built kept the abandoned request in front of every
+access, so with ``rst_n`` released last the outcome followed the register's
+power-up value (Danderyd-NPML Design Review, R32).
 
 An access therefore never takes effect while the ``clk`` domain is in reset,
 never twice and never after its transfer ended. An access that ends without
@@ -423,7 +450,13 @@ reset and the watch are taken from the ports. The held reset then still
 resets the request synchronizer, the ready flag and the acknowledge, so the
 handshake works as in ``func``. The tester must hold each reset for at least
 one period of each clock, and must start no APB transfer within eight periods
-of the slower clock after either reset ends.
+of the slower clock after either reset ends. The formal check of the
+handshake proves the properties above with ``test_mode`` held high for a
+whole run as well as low, for every interleaving of the two clocks. In test
+mode it assumes only that ``presetn`` is held until a ``pclk`` edge has
+sampled it, which the first of these conditions implies, because a shorter
+pulse can end the master's transfer while the slave goes on to serve it. The
+48-edge bound and scan shift are outside the check.
 
 Release 1.0 ordered the domains by time. It held the ``clk`` reset 63 more
 ``clk`` cycles after its synchronizer released, so that the watch saw a short
@@ -716,8 +749,11 @@ five edges later and raises the request, A follows within five ``clk`` edges
 and the STATUS acknowledge one edge later, and the transfer ends one ``pclk``
 edge after ``apb_pready``, which rises five ``pclk`` edges after the
 acknowledge. At equal periods this is 39 edges, and the bound of 48 keeps a
-margin for the paths in which the two resets meet. The bench prints the
-longest wait of each run as ``FIGURE max_wait_edges``, and the formal check of
+margin for the paths in which the two resets meet. The first transfer after
+power-up takes the second path, counted from the later of P0 and the release
+of ``rst_n`` (section 7.2). The bench prints the longest wait of each run as
+``FIGURE max_wait_edges``, that of the first transfer after a power-up as
+``FIGURE powerup_wait_edges``, and the formal check of
 the handshake proves the bound at three fixed ratios (Danderyd-NPML Design
 Review, section 3).
 

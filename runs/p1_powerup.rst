@@ -111,10 +111,9 @@ power-up, waits as from a high register::
    FAIL: powerup netlist build/npml_eco1/final/npml.v, 9 of 27 runs failed, logs in /var/cache/npml-powerup/eco1/checks/powerup/netlist
 
 The outcome of a transfer at the first allowed edge, with ``rst_n`` released
-three or more ``pclk`` periods after ``presetn``, thus follows the power-up
-value of the request register and not the ports. The specification states
-this as it is. It stays a listed miss in both targets until the scheme
-gives one outcome.
+three or more ``pclk`` periods after ``presetn``, thus followed the power-up
+value of the request register and not the ports. This is finding R32 of the
+Danderyd-NPML Design Review, fixed as given in section 6.
 
 The sign-off's gate-level runs start the model's registers from random
 values too, so that they mostly agree with the design and fail only when
@@ -174,18 +173,67 @@ missing netlist                                             ``powerup netlist: m
 
    CHECK FAILED cycle 109 time 108.859 ns power-up transfer ended 69 edges of the slower clock after P0 or the release of rst_n, bound 25
 
-6 Not run
+6 Fix R32 and the runs after it
+===============================
+
+The slave now ends an access other than ID that the watch shows in a ``clk``
+reset with ``apb_pslverr`` in its first access cycle also while an abandoned
+request stands, and drops the abandoned request as before. The change is a
+branch of the transfer control in ``npml_apb.v`` and the same in the model,
+both in the patches of ``eco/eco1``. The first transfer after power-up then
+ends in error without effect whenever the watch still shows ``rst_n``, from
+every register state.
+
+The formal check of the handshake held that a response while a request
+stands ends the request. The new error response does not, so the property
+now excepts a response to an access that the watch showed in a ``clk``
+reset while an abandoned request stood, and asserts that every response
+that leaves a request standing is an error. The whole check then passed
+(``make -j3 check-handshake-proof`` in a build folder of its own, nine runs,
+safety with ``test_mode`` low 320 s). Before the property was changed, the
+safety proof failed at step 17 and 25 on that assertion, which is how the
+check saw the new response.
+
+The ECO stage was then run again on the 1.0 routed database (``make eco1``,
+2 min 24 s): the patch adds 215 cells and removes 186, against 210 and 186
+before, and the stage added 381 cells and removed 269, with 0 cells moved,
+654 nets rerouted and no router or antenna violation. ``make eco1-frozen``
+derived the frozen table and the ECO's size goals afresh (``cells_added`` at
+most 498). The 1.0 final DEF stayed byte-identical to that of S11.
+
+On the fixed sources and netlist every power-up run passed. The table gives
+the outcome and wait of each order, the same from every start.
+
+=====================  =====================  =====================  =====================  =====================
+Order                  0.125 (bound 25)       1.73 (30)              10 (20)                64 (18)
+=====================  =====================  =====================  =====================  =====================
+rst_n_first            done, 11               done, 12               done, 7                done, 7
+together               done, 17               done, 18               done, 9                done, 9
+presetn_first          error at P0 + 3        error at P0 + 3        error at P0 + 3        error at P0 + 3
+=====================  =====================  =====================  =====================  =====================
+
+* ``make check-powerup`` with starts 1 to 4, 131 and 244: 84 runs passed in
+  42 s on four cores. Starts 131 and 244 are those from which the request
+  register left the reset high before the fix.
+* ``make check-powerup-netlist`` on the rebuilt 1.1 netlist, starts 1 to 3:
+  27 runs passed in 8 min 42 s; with ``presetn_first`` from start 244, the
+  netlist start that left the register high, 3 runs passed in 2 min 5 s.
+
+The same netlist target on the 1.1 netlist before the fix failed 9 of its 27
+runs (section 3), and on the 1.0 netlist all 6 of its runs (section 5).
+
+7 Not run
 =========
 
 * The sign-off was not run, nor its coverage and mutant checks on the
   changed bench. Its gate-level runs were approached only by the Verilator
   runs on the RTL of section 3.
-* No RTL changed, so the ECO layout was not rebuilt.
 * A synchronizer that resolves an edge late was not simulated. The band of
   ``rst_n`` releases under three ``pclk`` periods after ``presetn``, where
   either outcome can occur, was not run; every ordered run used a gap of six
   periods of the slower clock.
-* The formal check of the handshake does not cover the first transfer after
-  power-up, and was not extended.
+* The formal check of the handshake starts from both resets held at
+  power-up but has no property on the outcome of the first transfer; only
+  its safety properties cover it.
 * Power-up in ``test_mode`` was not run. The netlist was not run in four
   states, where the handshake keeps its power-up unknown.

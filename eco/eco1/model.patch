@@ -70,7 +70,7 @@
        // ------------------------------------------------------------------
        // Events and pipeline advance
        // ------------------------------------------------------------------
-@@ -941,56 +954,60 @@
+@@ -941,56 +954,69 @@
    // ==========================================================================
  
    logic [2:0] acknowledge_sync;
@@ -132,6 +132,15 @@
 +      if (abandoned) begin
 +        if (acknowledge_sync[2] || down_sync[2])
 +          request <= 1'b0;
++        if (apb_pready) begin
++          apb_pready  <= 1'b0;
++          apb_pslverr <= 1'b0;
++          prdata_undefined <= 1'b0;
++        end else if (apb_psel && apb_paddr[11:2] != ADDR_ID[11:2] && core_down) begin
++          apb_pready  <= 1'b1;
++          apb_pslverr <= 1'b1;
++          apb_prdata  <= 32'h0;
++        end
 +      end else if (apb_pready) begin
          apb_pready  <= 1'b0;
          apb_pslverr <= 1'b0;
@@ -159,7 +168,7 @@
          end
        end else if (apb_psel) begin
          if (apb_paddr[11:2] == ADDR_ID[11:2]) begin
-@@ -1001,7 +1018,7 @@
+@@ -1001,7 +1027,7 @@
            apb_pready  <= 1'b1;
            apb_pslverr <= 1'b1;
            apb_prdata  <= 32'h0;

@@ -141,7 +141,7 @@
          .d     (apb_ack),
          .q     (ack_seen)
      );
-@@ -107,49 +120,59 @@
+@@ -107,49 +120,69 @@
          .q     (irq)
      );
  
@@ -177,7 +177,9 @@
 +    // A request falls only on an acknowledge, or while the core is held in
 +    // its reset until this slave acknowledges, so the core never takes it or
 +    // part of it after its transfer ends. A request open at a pclk reset is
-+    // finished the same way without a response.
++    // finished the same way without a response. The request register has no
++    // reset and can power up high, so an access that the watch shows in a
++    // core reset ends in error meanwhile, as it would without that request.
 +    always @(posedge pclk) begin
 +        if (preset)
 +            abandoned <= 1'b1;
@@ -196,19 +198,27 @@
              apb_prdata  <= 32'd0;
              apb_pready  <= 1'b0;
              apb_pslverr <= 1'b0;
+-        end else if (apb_pready) begin
+-            apb_pready  <= 1'b0;
+-            apb_pslverr <= 1'b0;
+-        end else if (apb_request) begin
+-            if (core_in_reset) begin
 +        end else if (abandoned) begin
 +            if (ack_seen || core_down_seen)
-+                apb_request <= 1'b0;
-         end else if (apb_pready) begin
-             apb_pready  <= 1'b0;
-             apb_pslverr <= 1'b0;
-         end else if (apb_request) begin
--            if (core_in_reset) begin
--                apb_request <= 1'b0;
--                apb_prdata  <= 32'd0;
--                apb_pready  <= 1'b1;
--                apb_pslverr <= 1'b1;
+                 apb_request <= 1'b0;
++            if (apb_pready) begin
++                apb_pready  <= 1'b0;
++                apb_pslverr <= 1'b0;
++            end else if (apb_psel && !id_access && core_in_reset) begin
+                 apb_prdata  <= 32'd0;
+                 apb_pready  <= 1'b1;
+                 apb_pslverr <= 1'b1;
 -            end else if (ack_delay[1]) begin
++            end
++        end else if (apb_pready) begin
++            apb_pready  <= 1'b0;
++            apb_pslverr <= 1'b0;
++        end else if (apb_request) begin
 +            if (ack_seen) begin
                  apb_request <= 1'b0;
                  apb_prdata  <= apb_rdata;
@@ -222,7 +232,7 @@
              end
          end else if (apb_psel) begin
              if (id_access) begin
-@@ -160,7 +183,7 @@
+@@ -160,7 +193,7 @@
                  apb_prdata  <= 32'd0;
                  apb_pready  <= 1'b1;
                  apb_pslverr <= 1'b1;

@@ -252,6 +252,8 @@ module handshake_bench (
     wire [31:0] rdata_last;
     wire        slverr_last;
     wire        response_open_last;
+    wire        refused_open = u_apb.abandoned & u_apb.core_in_reset & psel & (paddr[11:2] != 10'd0);
+    wire        refused_open_last;
 
     handshake_delay       u_access_last   (.d (access),        .q (access_last));
     handshake_delay       u_reset_last    (.d (reset),         .q (reset_last));
@@ -266,6 +268,7 @@ module handshake_bench (
     handshake_delay #(32) u_rdata_last    (.d (apb_rdata),     .q (rdata_last));
     handshake_delay       u_slverr_last   (.d (apb_slverr),    .q (slverr_last));
     handshake_delay       u_response_last (.d (response_open), .q (response_open_last));
+    handshake_delay       u_refused_last  (.d (refused_open),  .q (refused_open_last));
 
     // ------------------------------------------------------------------------
     // Events
@@ -404,8 +407,13 @@ module handshake_bench (
             end
             if (request_fall && !ready_rise)
                 assert (abandon_open);
-            if (ready_rise && apb_request_last)
+            // An abandoned request can stand from power-up, and an access
+            // that the watch shows in a core reset meanwhile ends in error
+            // without ending it.
+            if (ready_rise && apb_request_last && !refused_open_last)
                 assert (request_fall);
+            if (ready_rise && apb_request_last && !request_fall)
+                assert (pslverr);
             if (ready_rise)
                 assert (transfer || preset_recent);
 
