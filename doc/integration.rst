@@ -40,9 +40,12 @@ C4          S6 layout, hand-off step of 7065b30              hand-off views, ref
 
 C1-S is described in the record C1: timing exceptions, worst paths and
 clock latency (``runs/c1_timing_closure.rst``), and C4 in the record C4:
-hand-off views read as a top reads them (``runs/c4_views.rst``). The hand-off
-step has not changed since commit 7065b30, so the C4 views are those that
-``make handoff`` of the current main writes from the S6 layout. Figures that
+hand-off views read as a top reads them (``runs/c4_views.rst``). Since
+commit 7065b30 the hand-off step has changed only in its IR report, which
+now sources the kit's RC rules itself and names them and the SRAM current
+model in its basis, with the same drops (run I1, ``runs/i1_ir_trace.rst``).
+The C4 views are therefore those that ``make handoff`` of the current main
+writes from the S6 layout. Figures that
 rest on the SRAMs' typical-only views are estimates (Danderyd-NPML
 Specification, section 11.7).
 

@@ -300,17 +300,22 @@ of six (d062cfd), and CI then took 19 minutes (1,130 s), 8 passed, 0 failed.
   that of 1.0, whose own run passes with seed 1 and failed in the same way
   with seeds 2 and 3. The changed APB timing moves the case's random stream.
   The check stays in as a listed miss until the criterion is settled.
+  Release 1.1.1 replaced the bound by the criterion of the specification,
+  section 11.9 (``runs/r5_criterion.rst``).
 * The wait bound is proved at three fixed ratios of half periods (1:1, 1:3,
   3:1) only. Other ratios rest on the derivation of the specification,
   section 11.8, and on the six testbench runs.
 * ``test_mode`` is not in the formal check. The testbench runs its resets
-  in one case of ``+test=resets``.
+  in one case of ``+test=resets``. Release 1.1.1 added it to the formal
+  check (``runs/f1_test_mode_proof.rst``).
 * Netlist runs start from random two-state register values or all ones,
   because in four states the loop of the down request and its acknowledge
   keeps its power-up value. The four-state check runs on the RTL. A request
   register that powers up high is dropped at the first down request, so a
   transfer started right after a power-up can wait for it, and no run
-  starts one there.
+  starts one there. Release 1.1.1 ran that transfer, found that its outcome
+  followed the register's power-up value and fixed it (R32,
+  ``runs/p1_powerup.rst``).
 * R31 and its fix were found and checked by the sign-off's gate-level runs,
   the testbench and the formal check, not by a further review round.
 * The run of the testbench on the 1.0 RTL used the 1.1 model, because the

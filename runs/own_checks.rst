@@ -128,6 +128,13 @@ stayed within 1.2 LSB of the optimum. The copies with floored rising steps
 moved the means by 20 to 23 LSB. The bound is left as it stands, and the
 check keeps seed 1, until the criterion is decided.
 
+Release 1.1.1 replaced the bound by the criterion of the Danderyd-NPML
+Specification, section 11.9, derived from a bit-exact model of the case
+(``runs/r5_criterion.rst``). ``check-r5-long`` now runs seeds 4 to 8 over
+10^6 hits side by side and judges each by that criterion, and
+``check-r5-fault`` applies the floor shifts of finding R5 to copies of the
+design and the model, whose runs at 10^5 and 10^6 hits must fail it.
+
 .. list-table:: R5 over 10^6 hits with other seeds (review run, simulator)
    :header-rows: 1
 
