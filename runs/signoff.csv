@@ -21,19 +21,20 @@ npml_eco1,bench_adapt_gsps,4
 npml_eco1,bench_cycles,20582
 npml_eco1,bench_max_wait_edges,11
 npml_eco1,bench_pclk_ratio,10
+npml_eco1,bench_powerup_wait_edges,0
 npml_eco1,bench_update_latency_cycles,10
 npml_eco1,bench_workload_end_ns,20568.5
 npml_eco1,bench_workload_start_ns,568.5
-npml_eco1,cell_area_um2,7397
+npml_eco1,cell_area_um2,7397.18
 npml_eco1,core_area_um2,18181.3
 npml_eco1,die_area_um2,18777
 npml_eco1,excepted_endpoints,14622
 npml_eco1,exceptions,10
-npml_eco1,hold_slack_ns,0.007948
+npml_eco1,hold_slack_ns,0.009346
 npml_eco1,max_delays_ns,1
 npml_eco1,period_ns,1
-npml_eco1,power_mw,30.4299
-npml_eco1,setup_slack_ns,0.041434
-npml_eco1,synth_cells,46294
+npml_eco1,power_mw,30.4267
+npml_eco1,setup_slack_ns,0.041836
+npml_eco1,synth_cells,46758
 npml_eco1,timed_endpoints,22246
-npml_eco1,wire_length_um,428323
+npml_eco1,wire_length_um,428252
