@@ -67,10 +67,9 @@ signoff: layout eco1
 	    > $(SIGNOFF_RUNS)/npml_eco1.log 2>&1 & eco1_run=$$!; \
 	wait $$npml_run || status=1; wait $$eco1_run || status=1; \
 	cat $(SIGNOFF_RUNS)/npml.log $(SIGNOFF_RUNS)/npml_eco1.log; \
-	for group in $(SIGNOFF_GROUPS); do \
-	    ( $(MAKE) --no-print-directory $(SIGNOFF_KEEP) $(SIGNOFF_GROUP_$$group) > $(SIGNOFF_RUNS)/$$group.log 2>&1; \
-	      echo $$? > $(SIGNOFF_RUNS)/$$group.status ) & \
-	done; wait; \
+	$(foreach group,$(SIGNOFF_GROUPS),( $(MAKE) --no-print-directory $(SIGNOFF_KEEP) $(SIGNOFF_GROUP_$(group)) \
+	    > $(SIGNOFF_RUNS)/$(group).log 2>&1; echo $$? > $(SIGNOFF_RUNS)/$(group).status ) & ) \
+	wait; \
 	for group in $(SIGNOFF_GROUPS); do \
 	    echo "==== $$group"; cat $(SIGNOFF_RUNS)/$$group.log; \
 	    [ "$$(cat $(SIGNOFF_RUNS)/$$group.status 2>/dev/null)" = 0 ] || { echo "FAIL: $$group"; status=1; }; \
