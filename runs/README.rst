@@ -41,6 +41,8 @@ with macros.
    S10     fd92a47   1.1 sign-off  +42.1     0       +8.2      --         0     10,486     52,494
    S12     342fce1   1.1 PASS (6)  +41.4     0       +7.9      --         0     10,487     52,513
    S11     8298f72   release (7)   +41.4     0       +7.9      --         0     10,487     52,513
+   S13     c3e42a7   1.1.1 PASS    +41.8     0       +9.3      --         0     10,487     52,512
+   S14     0f1d008   release (8)   +41.8     0       +9.3      --         0     10,487     52,512
    ======= ========= ============= ========= ======= ========= ========== ===== ========== ========
 
 (1) Before hold repair, ideal clocks. (2) Three global-route cell edges over
@@ -55,7 +57,25 @@ with ``signoff/npml_eco1.toml``; S10 failed ``gatesim`` only, before the fix
 of R31. (7) Release run of 1.1, ``make signoff SIGNOFF_FLAGS=--release`` in a
 clean clone: SIGNOFF PASS for both configurations, every own check but
 ``check-r5-long`` of 1.1; figures of the 1.1 layout, and those of 1.0 equal
-S9.
+S9. (8) Release run of 1.1.1, ``make signoff SIGNOFF_FLAGS=--release`` in a
+clean clone: SIGNOFF PASS for both configurations, views, proofs and digests
+passed, and the own checks did not run because of a recipe fault; run by
+hand after it (S14-C), all passed but the handshake proof, whose wait bound
+at half periods 1:3 timed out. Figures of the 1.1.1 layout, and
+those of 1.0 equal S9.
+
+Runs that checked function or analysis and made no layout are listed below.
+
+.. table:: Other runs of release 1.1.1
+
+   ======= ========= =====================================================
+   Run     Commit    Subject
+   ======= ========= =====================================================
+   R5C     934994f   R5 criterion from the bit-exact model, fault runs
+   F1      43d0072   ``test_mode`` in the handshake proof
+   I1      d2ad341   hand-off IR report against the sign-off's analysis
+   P1      c3e42a7   first transfer after power-up, fix R32
+   ======= ========= =====================================================
 
 2 Records
 =========
@@ -90,6 +110,16 @@ S9.
   the 1.0 layout: the scheme, its review findings and formal check, the 1.0
   RTL against the new testbench, the ECO stage, the whole sign-off runs of
   the ECO (S10, S12) and the release run S11.
+* ``r5_criterion.rst``: the R5 criterion derived from a bit-exact model of
+  the case, its fault runs and the development runs (R5C).
+* ``f1_test_mode_proof.rst``: ``test_mode`` in the formal check of the
+  handshake (F1).
+* ``i1_ir_trace.rst``: the hand-off IR report traced against the sign-off's
+  analysis (I1).
+* ``p1_powerup.rst``: the first transfer after power-up, finding R32 and its
+  fix (P1).
+* ``s13_release111.rst``: release 1.1.1, the whole sign-off run S13 of the
+  rebuilt 1.1 layout and the release run S14.
 
 3 RTL freeze
 ============

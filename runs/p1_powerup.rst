@@ -188,11 +188,17 @@ The formal check of the handshake held that a response while a request
 stands ends the request. The new error response does not, so the property
 now excepts a response to an access that the watch showed in a ``clk``
 reset while an abandoned request stood, and asserts that every response
-that leaves a request standing is an error. The whole check then passed
-(``make -j3 check-handshake-proof`` in a build folder of its own, nine runs,
-safety with ``test_mode`` low 320 s). Before the property was changed, the
-safety proof failed at step 17 and 25 on that assertion, which is how the
-check saw the new response.
+that leaves a request standing is an error. The whole check was then run
+(``make -j3 check-handshake-proof`` in a build folder of its own, nine runs).
+The safety proofs passed (318 s with ``test_mode`` low, 742 s free), the two
+mutations failed as due, the covers were reached, and the wait bound was
+proved at half periods 1:1 and 3:1. The wait bound at 1:3 ended undecided when
+the limit of 1,800 s stopped it, where it had been proved in 285 s before the
+fix, so the target failed. The same happened in S14-C
+(``runs/s13_release111.rst``). Whether the bound holds at that ratio after
+the fix, or PDR only takes longer, is open. Before the property was changed,
+the safety proof failed at step 17 and 25 on that assertion, which is how
+the check saw the new response.
 
 The ECO stage was then run again on the 1.0 routed database (``make eco1``,
 2 min 24 s): the patch adds 215 cells and removes 186, against 210 and 186

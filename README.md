@@ -21,35 +21,61 @@ The picture is made by `make doc-images` from the routed database.
 
 ## Releases
 
-Release 1.1 is the current release and the one the chip should take. It
-replaces the timed reset ordering of 1.0 by a handshake that holds for any
-`pclk` period from 1/8 of the `clk` period to 64 `clk` periods, with either
-reset pulsed for any width and every APB transfer ended within 48 edges of
-the slower clock (Danderyd-NPML Specification, sections 7.2 and 11.8). It is a
+Release 1.1.1 is the current release and the one the chip should take. It is
+release 1.1 with the fix R32 of the Danderyd-NPML Design Review: with
+`rst_n` released after `presetn`, the first APB transfer after power-up ended
+in error or completed according to the power-up value of a request register.
+An access that the watch shows in a `clk` reset now ends in error also while
+an abandoned request stands (Danderyd-NPML Specification, section 7.2). The
+1.1 layout was made again by the ECO stage with the fixed patches, and its
+sign-off run S13 gave SIGNOFF PASS. Release 1.1.1 also derives the R5
+criterion (specification, section 11.9), adds `test_mode` to the formal check
+of the handshake, traces the hand-off IR report's difference from the
+sign-off's analysis to the SRAM pin model (Danderyd-NPML Integration Notes,
+section 4.2), and stops `make` when `FLOW_HOME` or `PDK_ROOT` is unset. Its
+records are `runs/s13_release111.rst`, `runs/r5_criterion.rst`,
+`runs/p1_powerup.rst`, `runs/f1_test_mode_proof.rst` and
+`runs/i1_ir_trace.rst`.
+
+Release 1.1.1 is commit 0f1d008. Its release run S14 was `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of that commit with an empty build
+folder and an empty HOME, in 109 minutes. Both configurations gave SIGNOFF
+PASS with the release bars: `signoff/npml.toml` with 29 checks and record 20
+of 20, `signoff/npml_eco1.toml` with 31 checks, record 23 of 23 and goals 9
+of 9. Both final DEFs were byte-identical to those of the record
+`runs/layout_digests.txt` (1.0 as in S11, 1.1 as built at c3e42a7), and both
+GDS files equal to it with their write dates cleared. The views checks, the
+mutant proofs and the layout digests passed. The make target still ended in
+error: a fault in its recipe gave the four groups of own checks no goal, so
+each ran the default placement target and no own check ran (fixed in
+4d151ca). The same four groups were then run by hand in the same clone and
+build folder (S14-C): every own check of both layouts passed, with the R5
+runs of seeds 4 to 8 on both source sets and the power-up runs on the 1.1
+RTL and netlist, but the handshake proof failed. Its safety proofs, with
+`test_mode` low and free, passed, but the 48-edge wait bound at half periods
+1:3, proved in 285 s before fix R32, timed out undecided after 1,800 s
+(`runs/s13_release111.rst`, section 3).
+A whole `make signoff` with the fixed recipe has not been run. Later
+commits change the make recipe, records, documents and this README only.
+
+Release 1.1 replaced the timed reset ordering of 1.0 by a handshake that
+holds for any `pclk` period from 1/8 of the `clk` period to 64 `clk` periods,
+with either reset pulsed for any width and every APB transfer ended within
+48 edges of the slower clock (specification, sections 7.2 and 11.8). It is a
 functional ECO on the routed 1.0 database: `make eco1` applies the patches in
 `eco/eco1/` to a copy of the sources in `build/npml_eco1/src`, synthesizes
 it, computes the gate-level patch against the 1.0 netlist and applies it to
 the 1.0 layout in a scripted stage (`flow/eco1.tcl`). Its sign-off
 configuration is `signoff/npml_eco1.toml`, whose frozen table holds the pins,
 their order, the outline and every standing cell's place to those of 1.0.
-Nothing changes at the pins. At power-up both resets must now be held for
-twelve periods of each clock. The scheme, its review findings (R16 to R31 of
-the Danderyd-NPML Design Review), the formal check, the ECO and its runs are
-recorded in `runs/e2_eco1.rst`.
+Nothing changes at the pins. At power-up both resets must be held for twelve
+periods of each clock. The scheme, its review findings (R16 to R31), the
+formal check, the ECO and its runs are recorded in `runs/e2_eco1.rst`.
+Release 1.1 is commit 8298f72, signed off by the release run S11, in which
+every own check passed but `check-r5-long` of 1.1 under its former bound.
 
-Release 1.1 is commit 8298f72. Its release run S11 was `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone of that commit with an empty build
-folder and an empty HOME, in 105 minutes. Both configurations gave SIGNOFF
-PASS with the release bars: `signoff/npml.toml` with 29 checks and record 20
-of 20, `signoff/npml_eco1.toml` with 31 checks, record 22 of 22 and goals 9
-of 9. The 1.0 final DEF was byte-identical to that of S9, and the 1.1 final
-DEF to that of S12. Every own check passed on both layouts but one:
-`make check-r5-long` fails on 1.1 (see Status), so the make target ended
-with an error. Later commits change only records, documents, this README and
-the number of jobs in the CI script.
-
-The picture below marks the 210 cells of the patch in red over the 1.0 wiring
-on M3 and M4 (`make eco1-doc-image`).
+The picture below marks the 215 cells of the 1.1.1 patch in red over the 1.0
+wiring on M3 and M4 (`make eco1-doc-image`).
 
 ![Patch cells of release 1.1 on the 1.0 layout](doc/images/npml_eco1_patch.png)
 
@@ -63,29 +89,31 @@ period of 3 to 14 `clk` periods.
 ## Targets and results
 
 The table gives the specification's targets against the whole sign-off run
-S12 of the 1.1 layout (commit 342fce1), whose figures the release run S11
-repeated, and the release run S9 of 1.0. Vt figures come from the hand-off Vt
-reports.
+S13 of the 1.1.1 layout (commit c3e42a7 with the record of 0f1d008), whose
+figures the release run S14 repeated, and the release run S9 of 1.0. Vt
+figures and utilization come from the hand-off Vt reports and the own
+utilization check of the release run.
 
-| Target | Specification | 1.1 (S12) | 1.0 (S9) | Status |
+| Target | Specification | 1.1.1 (S13) | 1.0 (S9) | Status |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | setup slack +41.4 ps (func), +145.6 ps (shift) | +42.3 ps, +161.6 ps | met |
-| Hold at FF, 8 ps uncertainty | no violation | +7.9 ps | +9.3 ps | met |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | setup slack +41.8 ps (func), +143.3 ps (shift) | +42.3 ps, +161.6 ps | met |
+| Hold at FF, 8 ps uncertainty | no violation | +9.3 ps | +9.3 ps | met |
 | APB clock, asynchronous | 100 MHz | met in both modes | met | met |
-| Clock ratio, `pclk` period over `clk` period | any (1.1) | bench runs from 0.125 to 64, waits at most 23 of 48 edges | 3 to 14 | met (1.1) |
+| Clock ratio, `pclk` period over `clk` period | any (1.1) | bench runs from 0.125 to 64, waits at most 23 of 48 edges, first transfer after power-up at most 18 | 3 to 14 | met (1.1) |
 | Decision to updated coefficient at the east port | at most 12 cycles | 10 cycles | 10 cycles | met |
 | Adaptation rate | 4 GS/s | 4.0 GS/s | 4.0 GS/s | met |
-| Port budgets (samples 400 ps, decisions 550 ps, update bus 500 ps, APB 4 ns) | as stated | sdc check passed | sdc check 23 of 23 | met |
-| Port registers from the mean clock arrival (sign-off clocks check) | at most 50 ps | 8.8 ps | 9.0 ps | met |
+| Port budgets (samples 400 ps, decisions 550 ps, update bus 500 ps, APB 4 ns) | as stated | sdc check 23 of 23 | sdc check 23 of 23 | met |
+| Port registers from the mean clock arrival (sign-off clocks check) | at most 50 ps | 9.0 ps | 9.0 ps | met |
 | Modes | func and shift | both timed, SS/TT/FF | both timed | met |
 | Full scan, clock gating | every flop | 5,134 scan flops on 16 chains | 5,133 on 16 chains | met |
 | Outline | 162.108 x 115.830 um, aspect 1.4, 54% start | 18,777 um², 57.7% final | 18,777 um², 57.9% | met |
-| Placed cells | about 50,000 | 52,513 (46,294 synthesized for the equivalence check) | 52,400 (46,485 synthesized) | met |
+| Placed cells | about 50,000 | 52,512 (46,758 synthesized for the equivalence check) | 52,400 (46,485 synthesized) | met |
 | Signal layers | M1 to M7 | nothing above M7 | nothing above M7 | met |
-| Static IR drop | within 2% per rail | 1.27% VDD, 1.23% VSS (8.9 mV) | 1.27% VDD, 1.23% VSS | met (estimate) |
+| Static IR drop | within 2% per rail | 1.27% VDD, 1.23% VSS (8.9 mV); hand-off report 1.37%, 1.36% | 1.27% VDD, 1.23% VSS | met (estimate) |
 | Vt mix by cell count | SLVT at most 28%, RVT at least 35% | SLVT 13.6%, LVT 18.4%, RVT 68.0% | SLVT 13.4%, RVT 68.2% | met |
 | Power at the sustained workload | reported | 30.4 mW | 29.5 mW | estimate |
 | Line and branch coverage, mutants | sign-off bars | 100%, 100%; 30 of 30, 18 of 20 | 100%, 100%; 30 of 30, 18 of 20 | met |
+| R5 criterion over 10^6 hits (specification, section 11.9) | seeds 4 to 8 pass | 5 of 5 pass (3 exceed the former 3 LSB peak bound) | 5 of 5 pass (3 exceed the former bound) | met |
 
 Figures that rest on the SRAMs' typical-only Liberty views (paths into and out
 of the macros, power, IR drop) are estimates.
@@ -104,6 +132,53 @@ views, and says what each view does not model. `make eco1-handoff` and
 `build/npml_eco1/handoff/`.
 
 ## Status
+
+Closed in release 1.1.1:
+
+- R5 criterion (Danderyd-NPML Specification, section 11.9): derived from a
+  bit-exact model of the case, which matched the design's update bus for all
+  250,009 groups of a 10^6-hit run. Each tap must keep its run mean within
+  2.75 LSB (10^5 hits) or 2.25 LSB (10^6 hits) of its expected value and its
+  values within 5 or 7 LSB of the fixed point (-0.94, +0.56, 0.00 LSB), with
+  at most 7.5 x 10^-4 false failures per run. The floor shifts of finding R5
+  fail it at 10^5 and 10^6 hits on both source sets by 4.9 times or more
+  (`make check-r5-fault`). Seeds 4 to 8, named before their runs, run over
+  10^6 hits on the 1.0 and 1.1 sources in `make signoff`
+  (`runs/r5_criterion.rst`).
+- A transfer at the first `pclk` cycle after power-up is specified (section
+  7.2, `doc/interface.rst`) and run in each release order at ratios from
+  0.125 to 64, on the RTL from four-state and random register starts
+  (`make check-powerup`, 60 runs) and on the final netlist from random
+  starts (`make check-powerup-netlist`, 27 runs), and in the bench's six
+  ratio runs, which the sign-off also runs on both netlists. The runs found
+  R32, which is fixed, and the 1.1 layout was made again by the ECO stage
+  (`runs/p1_powerup.rst`).
+- `test_mode` is in the formal check of the handshake: its safety
+  properties are proved by PDR (also after fix R32) with `test_mode` held high or low for a whole
+  run, a handshake reset without the held reset fails in test mode only, and
+  every end is reached in test mode (`runs/f1_test_mode_proof.rst`).
+- The hand-off IR report reads more drop than the sign-off's analysis
+  because it gives each supply pin shape of an SRAM an even share of its
+  current, where the sign-off joins the shapes in one node. Every other input
+  is the same. The chip budgets with the hand-off figures, 1.37% VDD and
+  1.36% VSS (Danderyd-NPML Integration Notes, section 4.2;
+  `runs/i1_ir_trace.rst`).
+- `make` stops with a plain message when `FLOW_HOME` or `PDK_ROOT` is unset
+  or lacks the kit.
+- `make signoff` compares the final DEF and GDS of both layouts with
+  `runs/layout_digests.txt`, GDS with its write dates cleared.
+- S13, the whole sign-off run of the 1.1.1 layout: SIGNOFF PASS with 30
+  checks, goals 9 of 9 (381 cells added of at most 498, 269 removed of at
+  most 289, 0 moved), gate-level runs 24 of 24 from three random starts and
+  all ones.
+- Release run S14 of 0f1d008 in a clean clone: SIGNOFF PASS for both
+  configurations with the release bars (records 20 of 20 and 23 of 23),
+  both final DEFs byte-identical to `runs/layout_digests.txt`, views checks
+  and mutant proofs passed. Its own checks of both layouts and the power-up
+  runs, run by hand on the same build after a recipe fault had skipped them
+  (S14-C), passed.
+- CI (`.ci/run`) on a clean clone of 4bf86a3 with an empty HOME: 8 passed,
+  0 failed, in 23 minutes while S13 shared the machine.
 
 Closed in release 1.1:
 
@@ -178,26 +253,36 @@ Closed in release 1.0:
 
 Open or estimated:
 
-- Release 1.1: `make check-r5-long` fails on the 1.1 sources. The R5 case
-  over 10^6 hits peaks at 4, 3 and 5 LSB on the three taps against the
-  testbench's 3 LSB bound, with every mean within 1.0 LSB of the optimum. The
-  datapath is that of 1.0, but the changed APB timing moves the case's
-  random stream, as other seeds did on 1.0 (below). The check stays in as a
-  listed miss until the criterion is settled.
-- Release 1.1: the wait bound of 48 edges is proved at three fixed ratios
-  only; at other ratios it rests on the derivation of the specification,
-  section 11.8, and on the testbench's longest waits (at most 23 edges).
-  `test_mode` is not in the formal check, and the testbench runs its resets
-  in one case.
-- Release 1.1: in four states the netlist keeps an unknown value in the
-  loop of the down request and its acknowledge, so the netlist runs (the
-  sign-off's gate-level runs and the workload of the IR report) start from
-  random two-state register values and all ones. A request register that
-  powers up high is dropped only at the first down request, so a transfer
-  started right after a power-up can wait for it; no run starts one there.
-- Release 1.1: R31 and its fix were found and checked by the sign-off's
-  gate-level runs and the formal check, not by another review round.
-
+- Release 1.1.1: `make signoff SIGNOFF_FLAGS=--release` has not yet passed
+  whole from a clean checkout. In S14 both sign-off runs, both views checks,
+  the mutant proofs and the layout digests passed, but a fault in the
+  recipe kept the groups of own checks from running. Run by hand on the same
+  build (S14-C), they passed but the handshake proof. The fixed recipe
+  (4d151ca) needs a new release run.
+- Release 1.1.1: `make check-handshake-proof` fails because the 48-edge wait
+  bound at half periods 1:3 ends undecided after 1,800 s on the RTL with fix
+  R32 (twice, P1 and S14-C). Whether the bound holds there or PDR only needs
+  longer is not known.
+- Release 1.1 and later: the wait bound of 48 edges is proved at three fixed
+  ratios only, with `test_mode` low; at other ratios, and in test mode, it
+  rests on the derivation of the specification, section 11.8, and on the
+  testbench's longest waits (at most 23 edges). The formal check takes
+  `test_mode` as constant for a run and leaves scan shift out.
+- Release 1.1 and later: in four states the netlist keeps an unknown value
+  in the loop of the down request and its acknowledge, so the netlist runs
+  (the sign-off's gate-level runs, the power-up runs and the workload of the
+  IR report) start from random two-state register values and all ones.
+- Release 1.1 and later: R31 and R32 and their fixes were found and checked
+  by the gate-level runs, the power-up runs and the formal check, not by a
+  further review round. The band of `rst_n` releases under three `pclk`
+  periods after `presetn`, where either outcome of the first transfer can
+  occur, was not run.
+- The bench's check that `apb_pready` is low while `presetn` is asserted
+  failed in Verilator from one of 200 random register starts of the 1.1 RTL
+  (start 187, also with `+test=registers`). At power-up the slave takes its
+  reset only at the second or third `pclk` edge, so the check is stricter than
+  the specification there. It was not changed and was not looked into
+  further (`runs/p1_powerup.rst`).
 - Mutant 91 (`lane[2].u_lane.s4_valid` stuck at 1 in the logic of
   `s5_valid`, `rtl/npml_lane.v:88`) survives. It changes an output only
   while `scan_en` is high: `make check-mutant-91-scan` finds a difference in
@@ -205,9 +290,6 @@ Open or estimated:
   low. That is evidence, not a proof, and no bench case can reach it,
   because the bench also runs on the netlist, where `scan_en` shifts the
   chains. The proof of mutant 95 starts from the reset state only.
-- R5 over 10^6 hits meets its 3 LSB peak bound with seed 1 only. Seeds 2
-  and 3 give a peak of 4 LSB, while the mean of every tap stays within
-  1.2 LSB of its optimum; the criterion is not settled.
 - Release 1.0 only: the core reset stretch and the ready wait need a `pclk`
   period of 3 to 14 `clk` periods (the specified clocks give 10). With `clk`
   at 25 ns a `rst_n` pulse of a few nanoseconds left a transfer waiting for
@@ -222,16 +304,19 @@ Open or estimated:
 - `make timing-record` reads func only: in shift the clock gates pass no
   clock edge to the plain timer, and the shift figures of the record come
   from the sign-off reports of S7.
-- The hand-off IR report gives 1.37% VDD and 1.36% VSS at the same power,
-  about 8% above the sign-off's analysis; the difference was not traced. The
-  SPEF is made by OpenROAD, since the layout tool's extraction read 8.8% more
-  capacitance than the sign-off's (`tools/README.rst`). No top router has
-  routed to the LEF, and no top has merged the GDS.
+- The SPEF is made by OpenROAD, since the layout tool's extraction read 8.8%
+  more capacitance than the sign-off's (`tools/README.rst`). No top router
+  has routed to the LEF, and no top has merged the GDS.
 - The GDS holds the SRAMs as empty cells, and figures that rest on their
-  typical-only views (SRAM paths, power, IR drop) are estimates.
+  typical-only views (SRAM paths, power, IR drop) are estimates. The SRAMs'
+  current distribution inside the macro is not known, which is why the IR
+  budget takes the hand-off figures.
+- The GDS of a rebuild differs from the last release's in its write dates
+  only; the byte-identical claim holds for the DEFs and for the GDS with
+  those dates cleared.
 - The DRC deck runs on 41 of the die's 204 windows, as the sign-off command
   samples them.
-- Hold slack (+9.3 ps) sits at the flow's 10 ps margin.
+- Hold slack (+9.3 ps on both layouts) sits at the flow's 10 ps margin.
 - The limits give `clk` and `pclk` BUFx4 drivers where the plan names BUFx2.
   The requirements name no clock driver, so no pending row was made.
 
@@ -245,9 +330,9 @@ versions and steps.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of every landing: the function checks of the sign-off command (lock, design, bench, coverage, mutants) for 1.0 and for the patched 1.1 sources, beside the flow to placement, the floorplan and scan targets check, the equivalence proof of the placed netlist against the RTL, the early sign-off run on the placed DEF, the bench at eight conditions, the counter wrap, R5 over 10^6 hits and the mutant proofs |
+| `make ci` | The test command of every landing: the function checks of the sign-off command (lock, design, bench, coverage, mutants) for 1.0 and for the patched 1.1 sources, beside the flow to placement, the floorplan and scan targets check, the equivalence proof of the placed netlist against the RTL, the early sign-off run on the placed DEF, the bench at eight conditions, the counter wrap, the R5 criterion over 10^6 hits with seed 4 and its floor-shift fault at 10^5 hits, and the mutant proofs |
 | `make layout` | Synthesis to GDS in `build/npml/`, with the post-route repair stage and pictures |
-| `make signoff` | Both layouts, 1.0 and its 1.1 ECO, with their hand-off views, then the whole sign-off run of each, the project's own checks and the views check on each, the mutant proofs and the handshake proof; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | Both layouts, 1.0 and its 1.1 ECO, with their hand-off views, then the whole sign-off run of each, the project's own checks of each with the R5 runs of seeds 4 to 8, the power-up runs and the handshake proof side by side, the views check on each, the mutant proofs and the layout digests; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make handoff` | Hand-off views from the final layout |
 | `make checks` | The project's own checks on a built layout |
 | `make check-views` | The hand-off views placed twice and timed in a top |
@@ -256,7 +341,10 @@ versions and steps.
 | `make port-loads` | The input load table of the integration notes |
 | `make eco1` | The 1.1 ECO: patched sources, their synthesis, the gate-level patch and the scripted stage on the 1.0 routed database, with its final views, in `build/npml_eco1/` |
 | `make eco1-handoff eco1-checks eco1-check-views` | Hand-off views, own checks and the views check of the 1.1 layout |
-| `make check-handshake-proof` | The formal check of the 1.1 reset handshake |
+| `make -j3 check-handshake-proof` | The formal check of the 1.1 reset handshake, with `test_mode` low and free |
+| `make check-powerup check-powerup-netlist` | The first transfer after power-up on the 1.1 RTL and the 1.1 final netlist |
+| `make check-r5-long check-r5-fault` | The R5 criterion over 10^6 hits at seeds 4 to 8, and the floor-shift fault that must fail it |
+| `make check-layout-digests` | The final DEF and GDS of both layouts against `runs/layout_digests.txt` |
 
 `.ci/run` installs what it needs and calls `make ci`.
 
