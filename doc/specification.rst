@@ -754,9 +754,11 @@ power-up takes the second path, counted from the later of P0 and the release
 of ``rst_n`` (section 7.2). The bench prints the longest wait of each run as
 ``FIGURE max_wait_edges``, that of the first transfer after a power-up as
 ``FIGURE powerup_wait_edges``, and the formal check of
-the handshake proves the bound at half-period ratios 1:1 and 3:1 (Danderyd-NPML
-Design Review, section 3). At 1:3 it was proved before fix R32 and has been
-undecided since, when the check's time limit of 1,800 s ends it.
+the handshake proves the bound at half-period ratios 1:1, 1:3 and 3:1
+(Danderyd-NPML Design Review, section 3). At 1:3 the proof needs about 85
+minutes of one core since fix R32, and its limit is 10,800 s. Bounded runs at
+1:3 find no transfer longer than 23 edges within 400 global steps, against
+the 24.3 edges of the second path (``runs/h1_wait_bound.rst``).
 
 
 11.9  R5 acceptance criterion

@@ -8,6 +8,10 @@ HANDSHAKE_RTL      = $(ECO1)/src/rtl
 HANDSHAKE_CPUS    ?= 14
 HANDSHAKE_PINNED   = taskset -c $(HANDSHAKE_CPUS)
 HANDSHAKE_LIMIT   ?= 1800
+# PDR needed 5,085 s for the wait bound at half periods 1:3 on the 1.1.1
+# sources, alone on one core (runs/h1_wait_bound.rst), so the wait runs get
+# about twice that.
+HANDSHAKE_WAIT_LIMIT ?= 10800
 HANDSHAKE_FILES    = tests/formal/handshake_step.sv tests/formal/handshake_cells.sv \
                      tests/formal/handshake_bench.sv tests/formal/handshake_proof.sby \
                      tests/formal/clock_gate_model.v
@@ -34,7 +38,7 @@ HANDSHAKE_TEST_BAD = s/assign handshake_reset = reset | reset_held;/assign hands
 # given) and must change exactly one line, or the run is not made and leaves
 # no status, which fails.
 define handshake_run
-	@rm -rf $(1) && mkdir -p $(1)/rtl
+	@rm -rf $(1) && mkdir -p $(1)/rtl && echo $(HANDSHAKE_LIMIT) > $(1)/limit.txt
 	@cp $(HANDSHAKE_RTL)/npml_apb.v $(HANDSHAKE_RTL)/npml_regs.v $(1)/rtl/
 	@sed -e "$(if $(2),$(2),p;d)" $(HANDSHAKE_RTL)/$(or $(7),npml_apb.v) > $(1)/rtl/$(or $(7),npml_apb.v)
 	@if [ -n "$(2)" ] && [ $$(diff $(HANDSHAKE_RTL)/$(or $(7),npml_apb.v) $(1)/rtl/$(or $(7),npml_apb.v) | grep -c '^>') -ne 1 ]; then \
@@ -59,7 +63,7 @@ endef
 # A run that the time limit ended, or that PDR left undecided, is named so.
 define handshake_expect
 	verdict=$$(cat $(1)/run/status 2>/dev/null); \
-	if grep -qs "status 124" $(1)/time.txt; then verdict="timed out after $(HANDSHAKE_LIMIT) s"; fi; \
+	if grep -qs "status 124" $(1)/time.txt; then verdict="timed out after $$(cat $(1)/limit.txt) s"; fi; \
 	case "$$verdict" in UNKNOWN*) verdict="undecided ($$verdict)" ;; esac; \
 	echo "$(2): $${verdict:-no status}"; \
 	case "$$verdict" in $(3)*) ;; *) status=1 ;; esac
@@ -85,6 +89,8 @@ handshake-bad:
 
 handshake-reach:
 	$(call handshake_run,$(HANDSHAKE_BUILD)/reach,,cover,$(HANDSHAKE_COVER_DEPTH),,smtbmc yices)
+
+handshake-wait_1_1 handshake-wait_1_3 handshake-wait_3_1: HANDSHAKE_LIMIT = $(HANDSHAKE_WAIT_LIMIT)
 
 handshake-wait_1_1:
 	$(call handshake_wait,1,1)
