@@ -57,38 +57,51 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_RUNS   = build/signoff/runs
 
 .PHONY: signoff
-signoff: layout eco1
-	@status=0; mkdir -p $(SIGNOFF_RUNS); \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory eco1-handoff || status=1; \
-	signoff run signoff/npml.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/npml \
-	    > $(SIGNOFF_RUNS)/npml.log 2>&1 & npml_run=$$!; \
-	signoff run signoff/npml_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/npml_eco1 \
-	    > $(SIGNOFF_RUNS)/npml_eco1.log 2>&1 & eco1_run=$$!; \
-	wait $$npml_run || status=1; wait $$eco1_run || status=1; \
-	cat $(SIGNOFF_RUNS)/npml.log $(SIGNOFF_RUNS)/npml_eco1.log; \
-	$(foreach group,$(SIGNOFF_GROUPS),( $(MAKE) --no-print-directory $(SIGNOFF_KEEP) $(SIGNOFF_GROUP_$(group)) \
+signoff:
+	@status=0; built=0; mkdir -p $(SIGNOFF_RUNS); \
+	$(MAKE) --no-print-directory eco1-src || exit 1; \
+	$(foreach group,$(SIGNOFF_EARLY),( $(MAKE) --no-print-directory $(SIGNOFF_KEEP) $(SIGNOFF_GROUP_$(group)) \
 	    > $(SIGNOFF_RUNS)/$(group).log 2>&1; echo $$? > $(SIGNOFF_RUNS)/$(group).status ) & ) \
-	wait; \
-	for group in $(SIGNOFF_GROUPS); do \
-	    echo "==== $$group"; cat $(SIGNOFF_RUNS)/$$group.log; \
+	if $(MAKE) --no-print-directory layout eco1; then \
+	    built=1; \
+	    $(MAKE) --no-print-directory handoff || status=1; \
+	    $(MAKE) --no-print-directory eco1-handoff || status=1; \
+	    signoff run signoff/npml.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/npml \
+	        > $(SIGNOFF_RUNS)/npml.log 2>&1 & npml_run=$$!; \
+	    signoff run signoff/npml_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/npml_eco1 \
+	        > $(SIGNOFF_RUNS)/npml_eco1.log 2>&1 & eco1_run=$$!; \
+	    wait $$npml_run || status=1; wait $$eco1_run || status=1; \
+	    cat $(SIGNOFF_RUNS)/npml.log $(SIGNOFF_RUNS)/npml_eco1.log; \
+	    $(foreach group,$(SIGNOFF_GROUPS),( $(MAKE) --no-print-directory $(SIGNOFF_KEEP) $(SIGNOFF_GROUP_$(group)) \
+	        > $(SIGNOFF_RUNS)/$(group).log 2>&1; echo $$? > $(SIGNOFF_RUNS)/$(group).status ) & ) \
+	    wait; \
+	else \
+	    echo "FAIL: layout"; status=1; wait; \
+	fi; \
+	for group in $(SIGNOFF_EARLY) $(SIGNOFF_GROUPS); do \
+	    echo "==== $$group"; cat $(SIGNOFF_RUNS)/$$group.log 2>/dev/null; \
 	    [ "$$(cat $(SIGNOFF_RUNS)/$$group.status 2>/dev/null)" = 0 ] || { echo "FAIL: $$group"; status=1; }; \
 	done; \
+	[ $$built = 1 ] || exit 1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory eco1-check-views || status=1; \
 	$(MAKE) --no-print-directory check-mutant-proofs check-mutant-91-scan || status=1; \
 	$(MAKE) --no-print-directory check-layout-digests || status=1; \
 	exit $$status
 
-# The own checks of both layouts, the power-up runs and the handshake proof run
-# side by side on cores of their own. The patched sources stand ready by then,
-# and no group may rebuild them under another.
-SIGNOFF_GROUPS        = checks eco1-checks powerup handshake
+# The handshake proof needs only the patched sources, and its wait bound at
+# half periods 1:3 takes PDR about 85 minutes, so it starts first, on cores
+# that the layouts leave free, and runs beside them. The own checks of both
+# layouts and the power-up runs follow the sign-off runs side by side on cores
+# of their own. The patched sources stand ready by then, and no group may
+# rebuild them under another.
+SIGNOFF_EARLY         = handshake
+SIGNOFF_GROUPS        = checks eco1-checks powerup
 SIGNOFF_KEEP          = -o $(ECO1)/design.json -o $(ECO1)/src.sum
 SIGNOFF_GROUP_checks      = checks SCAN_NETLIST=$(BUILD)/final/npml.v CHECK_DEF=$(BUILD)/final/npml.def CHECK_CPUS=8-11
 SIGNOFF_GROUP_eco1-checks = eco1-checks CHECK_CPUS=0-3
 SIGNOFF_GROUP_powerup     = check-powerup check-powerup-netlist POWERUP_CPUS=4-7
-SIGNOFF_GROUP_handshake   = -j3 check-handshake-proof HANDSHAKE_CPUS=12-14
+SIGNOFF_GROUP_handshake   = -j3 check-handshake-proof HANDSHAKE_CPUS=9-11
 
 # ----------------------------------------------------------------------------
 # Layout digests
