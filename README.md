@@ -259,10 +259,14 @@ Open or estimated:
   recipe kept the groups of own checks from running. Run by hand on the same
   build (S14-C), they passed but the handshake proof. The fixed recipe
   (4d151ca) needs a new release run.
-- Release 1.1.1: `make check-handshake-proof` fails because the 48-edge wait
-  bound at half periods 1:3 ends undecided after 1,800 s on the RTL with fix
-  R32 (twice, P1 and S14-C). Whether the bound holds there or PDR only needs
-  longer is not known.
+- Release 1.1.1: the 48-edge wait bound at half periods 1:3, undecided at
+  the former limit of 1,800 s since fix R32 (P1, S14-C), was proved by PDR
+  in 5,085 s alone on one core (run H1-P, `runs/h1_wait_bound.rst`). Bounded
+  runs at 1:3 find at most 23 edges within 400 global steps. The wait runs
+  now have a limit of 10,800 s, and `make signoff` starts the handshake proof
+  beside the layouts. The engine's passes end on time budgets, so its run
+  time depends on the machine's load, and a loaded machine can still reach
+  the limit.
 - Release 1.1 and later: the wait bound of 48 edges is proved at three fixed
   ratios only, with `test_mode` low; at other ratios, and in test mode, it
   rests on the derivation of the specification, section 11.8, and on the
