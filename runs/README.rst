@@ -43,6 +43,7 @@ with macros.
    S11     8298f72   release (7)   +41.4     0       +7.9      --         0     10,487     52,513
    S13     c3e42a7   1.1.1 PASS    +41.8     0       +9.3      --         0     10,487     52,512
    S14     0f1d008   release (8)   +41.8     0       +9.3      --         0     10,487     52,512
+   S15     fd1e7b3   release PASS  +41.8     0       +9.3      --         0     10,487     52,512
    ======= ========= ============= ========= ======= ========= ========== ===== ========== ========
 
 (1) Before hold repair, ideal clocks. (2) Three global-route cell edges over
@@ -62,7 +63,10 @@ clean clone: SIGNOFF PASS for both configurations, views, proofs and digests
 passed, and the own checks did not run because of a recipe fault; run by
 hand after it (S14-C), all passed but the handshake proof, whose wait bound
 at half periods 1:3 timed out. Figures of the 1.1.1 layout, and
-those of 1.0 equal S9.
+those of 1.0 equal S9. S15 is the release run of 1.1.1 after the wait bound
+was proved (H1) and the recipe fixed: ``make signoff SIGNOFF_FLAGS=--release``
+in a clean clone exited 0, with every sign-off run, own check, views check,
+proof and digest passed; its figures equal S14.
 
 Runs that checked function or analysis and made no layout are listed below.
 
@@ -75,6 +79,7 @@ Runs that checked function or analysis and made no layout are listed below.
    F1      43d0072   ``test_mode`` in the handshake proof
    I1      d2ad341   hand-off IR report against the sign-off's analysis
    P1      c3e42a7   first transfer after power-up, fix R32
+   H1      238229c   wait bound at half periods 1:3 after fix R32
    ======= ========= =====================================================
 
 2 Records
@@ -118,8 +123,10 @@ Runs that checked function or analysis and made no layout are listed below.
   analysis (I1).
 * ``p1_powerup.rst``: the first transfer after power-up, finding R32 and its
   fix (P1).
+* ``h1_wait_bound.rst``: the APB wait bound at half periods 1:3 after fix
+  R32, proved by PDR with a longer limit, and bounded runs (H1).
 * ``s13_release111.rst``: release 1.1.1, the whole sign-off run S13 of the
-  rebuilt 1.1 layout and the release run S14.
+  rebuilt 1.1 layout and the release runs S14 and S15.
 
 3 RTL freeze
 ============

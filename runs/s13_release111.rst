@@ -4,7 +4,7 @@
    ===========================================================================
 
 ========================================
-S13, S14: release 1.1.1
+S13 to S15: release 1.1.1
 ========================================
 
 1 Changes
@@ -25,6 +25,8 @@ and layout are unchanged. The 1.1 layout changed once, for fix R32.
    fix R32 and the ECO stage run again   c3e42a7     ``runs/p1_powerup.rst``, design review R32
    ``FLOW_HOME`` and ``PDK_ROOT`` check  4700623     section 5
    layout digests in ``make signoff``    4700623     section 4
+   wait bound at 1:3, its limit          4883a3e     ``runs/h1_wait_bound.rst``
+   handshake proof beside the layouts    0968eef     section 7
    ====================================  ==========  =================================================
 
 2 Sign-off of the rebuilt 1.1 layout (S13)
@@ -257,15 +259,89 @@ The bench checks now run the R5 criterion with seed 4 over 10^6 hits and
 the floor-shift fault at 10^5 hits, in 77 s. The commits after 4bf86a3 change
 records, the run table, documents and the README only.
 
-7 Not checked
+7 Release run (S15)
+===================
+
+Run H1 proved the wait bound at half periods 1:3 in 5,085 s
+(``runs/h1_wait_bound.rst``). Commit 4883a3e gives the wait runs a limit of
+10,800 s, and 0968eef starts the handshake proof first in ``make signoff``,
+on cores 9 to 11 beside the two layouts, so that its long run does not follow
+the sign-off runs. The other groups still follow them, with the goals that
+4d151ca gave them.
+
+S15 was ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of fd1e7b3
+with an empty build folder, an empty HOME and no environment but ``PATH``,
+``FLOW_HOME``, ``PDK_ROOT`` and ``QT_QPA_PLATFORM``. It ran 6,296 s (105
+minutes) and exited 0. Its log gave, in order::
+
+   ==== handshake
+   safety proof: PASS 0 245
+   1.0 drop: FAIL 2 66
+   reach: PASS 0 136
+   wait bound at half periods 1_1: PASS 0 679
+   wait bound at half periods 1_3: PASS 0 2982
+   wait bound at half periods 3_1: PASS 0 403
+   safety proof in test mode: PASS 0 1244
+   held reset off the handshake in test mode: FAIL 2 80
+   reach in test mode: PASS 0 123
+   PASS: handshake proof
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS npml: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS npml_eco1: 31 passed; not applicable: antenna, levels, faults
+   ==== checks
+   PASS: fourstate, 4 runs
+   PASS: reset edge
+   PASS: scan, build/npml/final/npml.v
+   PASS: utilization
+   PASS: vt mix
+   PASS: conditions 8
+   PASS: counter wrap
+   PASS: r5 long
+   PASS: r5 fault
+   ==== eco1-checks
+   (the same nine lines, the scan on build/npml_eco1/final/npml.v)
+   ==== powerup
+   PASS: powerup rtl, 60 runs
+   PASS: powerup netlist build/npml_eco1/final/npml.v, 27 runs
+   PASS: views
+   PASS: views
+   PASS: mutant proofs
+   PASS: mutant 91 differs only with scan_en
+   npml.def        pass: byte-identical
+   npml.gds        pass: same content, other dates
+   npml_eco1.def   pass: byte-identical
+   npml_eco1.gds   pass: same content, other dates
+   PASS: layout digests
+
+The wait bound at 1:3 was proved in 3,078 s by the engine's clock (2,982 s
+of process time, the figure that the check prints), against 5,084 s in H1-P
+with the same model, since the engine's passes end on time budgets (H1,
+section 2). The sign-off figures equal those of S14 and of the table in the
+README: for 1.1.1 setup +41.8 ps (func, SS), hold +9.3 ps (FF), 46,758
+synthesized cells, power 30.43 mW, longest bench wait 11 edges in the
+sign-off's run at ratio 10; for 1.0 setup +42.3 ps, hold +9.3 ps, 46,485
+synthesized cells, 29.50 mW. The own checks gave the figures of S14-C: scan
+5,133 flops (1.0) and 5,134 (1.1.1) on 16 chains, utilization 57.6% and
+57.7%, SLVT 13.4% and 13.6% of cells, RVT 68.2% and 68.0%, and the R5 runs
+of seeds 4 to 8 on both source sets the values of the table in section 3,
+all meeting the criterion, with the floor-shift fault caught at 10^5 and
+10^6 hits. Both final DEFs have the sha256 of the record
+(``50774897b58befb2...`` for 1.0, ``dfb0705c04ff0b64...`` for 1.1.1), and
+both GDS files its content digests (``e2c94920a8c5ba75...``,
+``d7de026be75c8e94...``).
+
+Release 1.1.1 is commit fd1e7b3. Its layouts are those of 0f1d008, the
+commit of S14.
+
+8 Not checked
 =============
 
-* ``make signoff SIGNOFF_FLAGS=--release`` has not passed whole from a
-  clean checkout. S14 passed every sign-off run, views check, mutant proof
-  and digest. Its own checks, run by hand after it (S14-C), passed but the
-  handshake proof, whose wait bound at 1:3 timed out.
-  The recipe fixed in 4d151ca was checked with ``make -n`` for the goals of
-  each group, not by a whole run.
+* The whole ``make signoff`` passed once from a clean checkout (S15). Its
+  wait run at half periods 1:3 depends on the machine's load for its run
+  time; a more loaded machine than in H1-P and S15 can reach the limit of
+  10,800 s, which fails the check.
 * In S14 the four groups built the 1.0 placement side by side in the release
   build folder. The final layouts, views and digests were not affected, but
   the build folder's placement stages are not those of a single run.
@@ -274,11 +350,9 @@ records, the run table, documents and the README only.
   power-up from random register values; it failed one of 200 random
   Verilator starts of the 1.1 RTL (``runs/p1_powerup.rst``) and was not
   changed.
-* The 48-edge wait bound at half periods 1:3 is undecided on the 1.1.1 RTL
-  (PDR timed out after 1,800 s in P1 and in S14-C), so
-  ``make check-handshake-proof`` fails. The bound is proved at 1:1 and 3:1
-  with ``test_mode`` low only. The first transfer after power-up has no formal property of its
-  own, and the band of ``rst_n`` releases under three ``pclk`` periods after
-  ``presetn`` was not run.
+* The 48-edge bound is proved at half periods 1:1, 1:3 and 3:1, with
+  ``test_mode`` low only. The first transfer after power-up has no formal
+  property of its own, and the band of ``rst_n`` releases under three
+  ``pclk`` periods after ``presetn`` was not run.
 * R32 and its fix were found and checked by the power-up runs, the
   sign-off's gate-level runs and the formal check, not by a review round.

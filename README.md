@@ -37,26 +37,23 @@ records are `runs/s13_release111.rst`, `runs/r5_criterion.rst`,
 `runs/p1_powerup.rst`, `runs/f1_test_mode_proof.rst` and
 `runs/i1_ir_trace.rst`.
 
-Release 1.1.1 is commit 0f1d008. Its release run S14 was `make signoff
+Release 1.1.1 is commit fd1e7b3. Its release run S15 was `make signoff
 SIGNOFF_FLAGS=--release` in a clean clone of that commit with an empty build
-folder and an empty HOME, in 109 minutes. Both configurations gave SIGNOFF
-PASS with the release bars: `signoff/npml.toml` with 29 checks and record 20
-of 20, `signoff/npml_eco1.toml` with 31 checks, record 23 of 23 and goals 9
-of 9. Both final DEFs were byte-identical to those of the record
-`runs/layout_digests.txt` (1.0 as in S11, 1.1 as built at c3e42a7), and both
-GDS files equal to it with their write dates cleared. The views checks, the
-mutant proofs and the layout digests passed. The make target still ended in
-error: a fault in its recipe gave the four groups of own checks no goal, so
-each ran the default placement target and no own check ran (fixed in
-4d151ca). The same four groups were then run by hand in the same clone and
-build folder (S14-C): every own check of both layouts passed, with the R5
-runs of seeds 4 to 8 on both source sets and the power-up runs on the 1.1
-RTL and netlist, but the handshake proof failed. Its safety proofs, with
-`test_mode` low and free, passed, but the 48-edge wait bound at half periods
-1:3, proved in 285 s before fix R32, timed out undecided after 1,800 s
-(`runs/s13_release111.rst`, section 3).
-A whole `make signoff` with the fixed recipe has not been run. Later
-commits change the make recipe, records, documents and this README only.
+folder and an empty HOME. It exited 0 after 105 minutes: both configurations
+gave SIGNOFF PASS with the release bars (`signoff/npml.toml` with 29 checks
+and record 20 of 20, `signoff/npml_eco1.toml` with 31 checks, record 23 of
+23 and goals 9 of 9), every own check of both layouts passed, with the
+power-up runs, the handshake proof (the 48-edge wait bound at half periods
+1:1, 1:3 and 3:1 among it), the views checks, the mutant proofs, and both
+final DEFs were byte-identical to the record `runs/layout_digests.txt`, both
+GDS files equal to it with their write dates cleared
+(`runs/s13_release111.rst`, section 7). The layouts are those of the first
+release run S14 of 0f1d008, which passed the sign-off runs but skipped the
+own checks through a recipe fault (fixed in 4d151ca), and whose handshake
+proof, run by hand, ended undecided at 1:3 within its former limit of
+1,800 s. Run H1 then proved that bound in 5,085 s (`runs/h1_wait_bound.rst`),
+and the wait runs got a limit of 10,800 s. Later commits change records,
+documents and this README only.
 
 Release 1.1 replaced the timed reset ordering of 1.0 by a handshake that
 holds for any `pclk` period from 1/8 of the `clk` period to 64 `clk` periods,
@@ -90,7 +87,7 @@ period of 3 to 14 `clk` periods.
 
 The table gives the specification's targets against the whole sign-off run
 S13 of the 1.1.1 layout (commit c3e42a7 with the record of 0f1d008), whose
-figures the release run S14 repeated, and the release run S9 of 1.0. Vt
+figures the release runs S14 and S15 repeated, and the release run S9 of 1.0. Vt
 figures and utilization come from the hand-off Vt reports and the own
 utilization check of the release run.
 
@@ -179,6 +176,14 @@ Closed in release 1.1.1:
   (S14-C), passed.
 - CI (`.ci/run`) on a clean clone of 4bf86a3 with an empty HOME: 8 passed,
   0 failed, in 23 minutes while S13 shared the machine.
+- The 48-edge wait bound at half periods 1:3, undecided within 1,800 s since
+  fix R32, was proved by PDR in 5,085 s on one core (H1-P); bounded runs at
+  1:3 find at most 23 edges within 400 global steps
+  (`runs/h1_wait_bound.rst`). The wait runs have a limit of 10,800 s, and
+  `make signoff` starts the handshake proof beside the layouts.
+- Release run S15 of fd1e7b3: `make signoff SIGNOFF_FLAGS=--release` passed
+  whole from a clean checkout in 105 minutes (`runs/s13_release111.rst`,
+  section 7).
 
 Closed in release 1.1:
 
@@ -253,20 +258,10 @@ Closed in release 1.0:
 
 Open or estimated:
 
-- Release 1.1.1: `make signoff SIGNOFF_FLAGS=--release` has not yet passed
-  whole from a clean checkout. In S14 both sign-off runs, both views checks,
-  the mutant proofs and the layout digests passed, but a fault in the
-  recipe kept the groups of own checks from running. Run by hand on the same
-  build (S14-C), they passed but the handshake proof. The fixed recipe
-  (4d151ca) needs a new release run.
-- Release 1.1.1: the 48-edge wait bound at half periods 1:3, undecided at
-  the former limit of 1,800 s since fix R32 (P1, S14-C), was proved by PDR
-  in 5,085 s alone on one core (run H1-P, `runs/h1_wait_bound.rst`). Bounded
-  runs at 1:3 find at most 23 edges within 400 global steps. The wait runs
-  now have a limit of 10,800 s, and `make signoff` starts the handshake proof
-  beside the layouts. The engine's passes end on time budgets, so its run
-  time depends on the machine's load, and a loaded machine can still reach
-  the limit.
+- The handshake proof's wait run at half periods 1:3 takes PDR 50 to 85
+  minutes of one core (S15, H1-P). The engine's passes end on time budgets,
+  so its run time depends on the machine's load, and a more loaded machine
+  can reach the limit of 10,800 s, which fails `make signoff`.
 - Release 1.1 and later: the wait bound of 48 edges is proved at three fixed
   ratios only, with `test_mode` low; at other ratios, and in test mode, it
   rests on the derivation of the specification, section 11.8, and on the
