@@ -335,6 +335,18 @@ both GDS files its content digests (``e2c94920a8c5ba75...``,
 Release 1.1.1 is commit fd1e7b3. Its layouts are those of 0f1d008, the
 commit of S14.
 
+``.ci/run`` then ran in a clean clone of fd1e7b3 with an empty build folder,
+an empty HOME and no other environment than ``PATH``, alone on the machine.
+It passed in 19 min 25 s, 8 passed, 0 failed::
+
+   PASS  flow (92 s)
+   PASS  check-floorplan (10 s)
+   PASS  equivalence (25 s)
+   PASS  early (289 s)
+   PASS  bench-checks (81 s)
+   PASS  mutant-proofs (74 s)
+   ci: 8 passed, 0 failed
+
 8 Not checked
 =============
 

@@ -184,6 +184,8 @@ Closed in release 1.1.1:
 - Release run S15 of fd1e7b3: `make signoff SIGNOFF_FLAGS=--release` passed
   whole from a clean checkout in 105 minutes (`runs/s13_release111.rst`,
   section 7).
+- CI (`.ci/run`) on a clean clone of fd1e7b3 with an empty HOME: 8 passed,
+  0 failed, in 19 minutes.
 
 Closed in release 1.1:
 
