@@ -345,6 +345,8 @@ It passed in 19 min 25 s, 8 passed, 0 failed::
    PASS  early (289 s)
    PASS  bench-checks (81 s)
    PASS  mutant-proofs (74 s)
+   PASS  function
+   PASS  function-eco1
    ci: 8 passed, 0 failed
 
 8 Not checked
