@@ -34,17 +34,17 @@ of the handshake, traces the hand-off IR report's difference from the
 sign-off's analysis to the SRAM pin model (Danderyd-NPML Integration Notes,
 section 4.2), and stops `make` when `FLOW_HOME` or `PDK_ROOT` is unset. Its
 records are `runs/s13_release111.rst`, `runs/r5_criterion.rst`,
-`runs/p1_powerup.rst`, `runs/f1_test_mode_proof.rst` and
-`runs/i1_ir_trace.rst`.
+`runs/p1_powerup.rst`, `runs/f1_test_mode_proof.rst`,
+`runs/i1_ir_trace.rst` and `runs/h1_wait_bound.rst`.
 
 Release 1.1.1 is commit fd1e7b3. Its release run S15 was `make signoff
 SIGNOFF_FLAGS=--release` in a clean clone of that commit with an empty build
 folder and an empty HOME. It exited 0 after 105 minutes: both configurations
 gave SIGNOFF PASS with the release bars (`signoff/npml.toml` with 29 checks
 and record 20 of 20, `signoff/npml_eco1.toml` with 31 checks, record 23 of
-23 and goals 9 of 9), every own check of both layouts passed, with the
+23 and goals 9 of 9), every own check of both layouts passed, as did the
 power-up runs, the handshake proof (the 48-edge wait bound at half periods
-1:1, 1:3 and 3:1 among it), the views checks, the mutant proofs, and both
+1:1, 1:3 and 3:1 among it), the views checks and the mutant proofs, and both
 final DEFs were byte-identical to the record `runs/layout_digests.txt`, both
 GDS files equal to it with their write dates cleared
 (`runs/s13_release111.rst`, section 7). The layouts are those of the first
