@@ -33,3 +33,14 @@ simulate_activity = $(SIMULATE) -nospecify --activity $(4) --activity-scope $(3)
 # $(call simulate_activity_random,TOP,FILES,SCOPE,FILE,MODULE,SEED)
 simulate_activity_random = $(SIMULATE) -nospecify --two-state=random:$(6) --two-state-module $(5) \
                            --activity $(4) --activity-scope $(3) --top $(1) $(2)
+
+# The same over a window: the counts start at tick FROM, and the run ends at
+# tick UNTIL if it has not finished by then, which gives exit status 1:
+# $(call simulate_activity_window_random,TOP,FILES,SCOPE,FILE,MODULE,SEED,FROM,UNTIL)
+simulate_activity_window_random = $(SIMULATE) -nospecify --two-state=random:$(6) --two-state-module $(5) \
+                                  --activity $(4) --activity-scope $(3) --activity-from $(7) -timeout $(8) \
+                                  --top $(1) $(2)
+SIMULATE_TIMEOUT_STATUS = 1
+
+# Threads of one simulation: $(call simulate_threads,COUNT)
+simulate_threads = --threads $(1)
