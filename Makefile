@@ -34,6 +34,8 @@ include scripts/timing.mk
 include eco/eco1.mk
 include scripts/handshake.mk
 include scripts/powerup.mk
+include scripts/power_activity.mk
+include scripts/power_modes.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

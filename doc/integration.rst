@@ -312,6 +312,90 @@ grid may drop at most 0.63% (4.4 mV) on VDD and 0.64% (4.5 mV) on VSS. The
 sign-off figures would leave 0.73% (5.1 mV) and 0.77% (5.4 mV).
 
 
+4.3  Power by operating mode
+----------------------------
+
+The modes are defined in the Danderyd-NPML Specification, section 13.1. The
+figures below are those of ``make power-modes`` on the 1.1.1 layout (run P2,
+``runs/p2_power_modes.rst``), at TT (0.70 V, 25 C) with the sign-off's TT
+parasitics and the func constraints, each over its mode's window. The
+measured figure leaves out the 7 mW of macro power that the limits assume
+for the IR-drop analysis, and the last column adds it back.
+
+==============  ==========  ========  ==========  ====================
+Mode            Measured    Cells     SRAM views  With assumed macros
+==============  ==========  ========  ==========  ====================
+adapting        28.607 mW   22.577    6.030       35.607 mW
+tracking        23.839 mW   17.809    6.030       30.839 mW
+idle            8.046 mW    2.021     6.025       15.046 mW
+clocks stopped  0.785 mW    0.140     0.645       7.785 mW
+==============  ==========  ========  ==========  ====================
+
+The sign-off's power check, taken over the adapting window of the same
+layout, gives 35.603 mW, and over the whole workload run 30.43 mW, of which
+about 9 us has no samples. The groups of each mode are listed below, as
+dynamic power with the leakage of all cells apart, in mW. The clock network
+runs from the clock pins to the register and SRAM clock pins, gates
+included.
+
+==============  =============  =========  =============  ==========  =======
+Mode            Clock network  Registers  Combinational  SRAM views  Leakage
+==============  =============  =========  =============  ==========  =======
+adapting        3.559          6.951      11.953         5.385       0.760
+tracking        3.088          5.468      9.132          5.385       0.766
+idle            1.113          0.659      0.108          5.380       0.785
+clocks stopped  0              0          0              0           0.785
+==============  =============  =========  =============  ==========  =======
+
+The units are listed below in mW, each with all its groups and its leakage.
+The clock tree is the part from the pins to the gates and to the ungated
+clock pins, and a buffer behind a gate counts in that gate's unit.
+
+===================  ========  ========  ======  =======
+Unit                 Adapting  Tracking  Idle    Stopped
+===================  ========  ========  ======  =======
+lane 0               3.097     2.596     0.019   0.007
+lane 1               3.246     2.706     0.019   0.009
+lane 2               3.314     2.724     0.023   0.009
+lane 3               3.248     2.678     0.022   0.009
+merge                2.639     2.519     0.017   0.015
+coefficient file     3.490     2.488     0.150   0.065
+target               0.177     0.070     0.004   0.002
+update bus           1.334     0.072     0.060   0.009
+history buffer       6.288     6.288     6.049   0.130
+context store        0.572     0.522     0.522   0.521
+APB and registers    0.161     0.140     0.133   0.008
+reset synchronizers  0.012     0.011     0.011   0.000
+clock tree           1.017     1.017     1.017   0
+layout cells         0.012     0.008     0       0
+===================  ========  ========  ======  =======
+
+The history SRAM's typical view charges about 1.35 pJ for every edge of each
+of its two clock pins, enabled or not, so it takes 5.51 mW in idle with both
+enables low. The context SRAMs sit behind the context store's gate and take
+only their leakage, 0.129 mW each. The share of register clock pins that
+toggle is 97.1% in adapting, 60.3% in tracking, 12.2% (625 of 5,140 flops)
+in idle and none with the clocks stopped. In adapting 70.7% of the register
+clock edges load an unchanged value, and in idle 99.1%.
+
+The cells' leakage at every corner of the kit's Liberty is listed below. The
+SRAM views exist at the typical corner only, where they leak 0.645 mW, so
+their leakage at SS and FF is not known.
+
+======  ======================  ===========  =======  =============
+Corner  Conditions              Temperature  Voltage  Cells, stopped
+======  ======================  ===========  =======  =============
+TT      ``PVT_0P7V_25C``        25 C         0.70 V   0.140 mW
+SS      ``PVT_0P63V_100C``      100 C        0.63 V   0.956 mW
+FF      ``PVT_0P77V_0C``        0 C          0.77 V   0.089 mW
+======  ======================  ===========  =======  =============
+
+Every SRAM figure rests on the typical-only views and is an estimate, and the
+7 mW of macro power is an assumption (Danderyd-NPML Specification,
+section 11.7). The activity comes from runs without cell delays, so glitch
+power is left out, as in the sign-off.
+
+
 5  Clocks and Resets
 ====================
 

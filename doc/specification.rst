@@ -908,3 +908,149 @@ per nanosecond of simulated time, over the steady part of the workload.
 ``update_latency_cycles`` is the largest number of ``clk`` cycles from the edge
 that samples ``dec_valid`` at the port to the edge at which the receiver first
 samples the updated row's slot as valid.
+
+
+13  Power
+=========
+
+13.1  Operating modes
+---------------------
+
+A chip budgets the block's power in the four operating modes below. Each mode
+is measured over a window of its own run on the final netlist, and no figure
+includes the reset, configuration or drain of that run.
+
+==============  ==========================================================  =============================================
+Mode            State                                                       Run and window
+==============  ==========================================================  =============================================
+adapting        sustained workload at 4 GS/s, every lane adapting           testbench workload run, from its
+                                                                            ``FIGURE workload_start_ns`` to its
+                                                                            ``FIGURE workload_end_ns``
+tracking        samples and decisions at the full rate, ``ADAPT_EN`` clear  ``tests/power_modes_tb.sv``, 3000.25 ns on,
+                (the state after reset)                                     as long as the adapting window
+idle            both clocks at their periods, resets released,              ``tests/power_modes_tb.sv``, 4000.25 to
+                configuration written, no sample or decision valid,         9000.25 ns
+                APB idle, pipeline drained
+clocks stopped  ``clk`` and ``pclk`` held, leakage only                     ``tests/power_modes_tb.sv``, 4000.25 to
+                                                                            9000.25 ns
+==============  ==========================================================  =============================================
+
+Power is computed at the sign-off's power corner (TT, 0.70 V, 25 C) with the
+sign-off's TT parasitics of the same layout, the func constraints and their
+port loads (``make power-modes``). The SRAMs are taken from their Liberty
+views with the activity of their own pins. The macro power that the
+specification's limits assume for the IR-drop analysis (3 mW for the history
+SRAM and 1 mW for each context SRAM, 7 mW in all) is an assumption, not a
+measurement, and is stated apart from every measured figure. The sign-off's
+``power_mw`` is the measured figure plus these 7 mW.
+
+13.2  Registers kept clocked
+----------------------------
+
+In idle no SRAM is enabled and no SRAM clock pin toggles. Only the registers
+below are clocked, each for the reason given. All others sit behind a clock
+gate that is closed in idle.
+
+==================================================  =====  =======================================================
+Registers                                           Flops  Reason
+==================================================  =====  =======================================================
+history slot counter                                8      counts every ``clk`` edge from reset release (section 4)
+history valid line and sample valid                 249    takes ``smp_valid`` at every edge, 1 or 0 (section 4)
+history read and pairing valids, alignment event    6      looked up and compared at every edge (section 4)
+lane stage valids, delta valid, merge write valid   22     a valid must fall at the edge after its last group,
+                                                           and it enables the next stage's gate
+coefficient file write flag and events              3      one-edge pulses that clear themselves
+update bus slot valids and ``upd_valid``            8      an invalid slot shows zero at the next edge (section 5)
+``upd_target``                                      30     loaded at each edge with the target as of the
+                                                           previous edge (section 5)
+reset synchronizers and their hold flip-flops       17     a reset is taken on a free clock (section 7.2)
+request, acknowledge, ready, down and irq           14     a synchronizer samples at every edge (section 7.1)
+synchronizers
+handshake levels (``apb_ack``, ``ack_pending``,     4      follow a synchronized level at every edge
+``request_low_seen``, ``core_down_ack``)                   (section 7.2)
+==================================================  =====  =======================================================
+
+Release 1.1.1 also clocks the registers below in idle. Release 1.2 gates the
+first group from enables that the function already has. The second group has
+no reason in this section and stays clocked in release 1.2, so it is a miss of
+the idle target (section 13.3).
+
+==================================================  =====  =======================================================
+Registers                                           Flops  Enable in release 1.2
+==================================================  =====  =======================================================
+history SRAM ``rclk`` and ``wclk``                  SRAM   read enable, write enable (sample valid)
+context SRAM ``clk``                                SRAM   the context store's SRAM enable
+history age counter                                 8      age below 255
+history sample registers                            32     ``smp_valid``
+history read slot                                   8      the read enable of the next edge
+coefficient file saturation flags                   17     a row or target update, or the edge after it
+``ALIGN_COUNT`` and ``ADAPT_COUNT``                 46     their event or their clearing write
+APB read data and error flag (``clk`` side)         33     the access
+history pairing outputs (``group_bits``,            37     none, kept clocked
+``group_samples``, ``read_half``)
+APB slave registers in ``pclk``                     79     none, kept clocked
+``STATUS`` and the interrupt level                  4      none, kept clocked
+==================================================  =====  =======================================================
+
+The merge write ports, which feed only the E8 writes, are gated with the
+delta valid and ``ADAPT_EN``. Their gate also opens at every APB access, which
+can set ``ADAPT_EN``, so that a group in flight when ``ADAPT_EN`` is set still
+writes its deltas at E8 and the gate's enable comes from ``clk`` registers
+alone. With ``ADAPT_EN`` clear the stages S1 to S7, the lane reads of the
+coefficient file and the merge still run, because the error history advances
+with every processed group and CTRL can be written at any time (section 3),
+and the maintenance port, the context store and the update bus work as
+before. A gated register may hold a stale value between the edges that its
+gate lets through, and no such value is read.
+
+The SRAM gates and the APB response gate do not open for a reset, because
+nothing behind them has a reset value (section 7.2).
+
+13.3  Targets
+-------------
+
+The targets below were derived from the breakdown of release 1.1.1 before
+release 1.2 was made (Danderyd-NPML Integration Notes, section 4.3). Figures
+are measured power at TT, without the 7 mW of assumed macro power.
+
+==============  ==============  ===================================================================
+Mode            Target          Derivation from release 1.1.1
+==============  ==============  ===================================================================
+adapting        28.473 mW       the 1.1.1 figure on the window, 28.607 mW, less 0.134 mW that
+                                the recovery of section 13.4 is estimated to save; as the
+                                sign-off's ``power_mw`` on the same window, 35.603 mW for 1.1.1,
+                                at most 35.469 mW
+tracking        20.645 mW       the 1.1.1 figure, 23.839 mW, less 3.194 mW, the dynamic power in
+                                tracking of the 563 merge write-port registers, their gate and
+                                clock buffers and the 4,799 cells fed by them alone
+idle            2.437 mW        leakage 0.785 mW, the clock network of 1.1.1 1.113 mW with
+                                0.012 mW for the clock pins of 14 new gates, the combinational
+                                logic 0.108 mW and the kept registers of section 13.2 0.419 mW
+clocks stopped  0.786 mW        the 1.1.1 leakage, 0.785 mW, with 0.001 mW for the cells that
+                                release 1.2 adds; at SS, 100 C the cells' leakage stays at most
+                                that of 1.1.1, 0.956 mW
+==============  ==============  ===================================================================
+
+The adapting target is a goal on ``power_mw`` in ``signoff/npml_eco2.toml``,
+whose power is taken over the adapting window. All four are checked by
+``make check-power-targets`` on the figures of ``make power-modes``, and a
+miss stands in ``signoff/pending`` with its figure.
+
+13.4  Recovery and clock arrival bounds
+---------------------------------------
+
+At TT the cells leak about 0.14 mW, so a change of Vt saves almost nothing
+in the adapting mode. Power is recovered there by downsizing cells with
+slack on the routed layout. A trial of the recovery on the 1.1.1 layout,
+with the adapting window's activity, resized 5,918 cells with no loss of
+slack and saved 0.134 mW at TT, which is the estimate of section 13.3. A
+change of Vt towards RVT is kept only where it lowers the cells' leakage at
+SS, 100 C, which sets the drive's idle budget. No setup or hold slack is lost: the worst ``func``
+setup slack at SS stays at least +41.8 ps, the hold slack at FF at least
++9.3 ps and the ``shift`` setup slack at least +143.3 ps, and slew,
+capacitance, fanout and the Vt mix of section 12 stay met.
+
+A new gate delays the clock of its sinks. Each is sized, or buffered, so that
+every moved clock pin and every other clock pin below a changed tap arrives
+within 15 ps of its release 1.1.1 arrival at SS and at FF, with a transition
+of at most 60 ps.
