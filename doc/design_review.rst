@@ -388,3 +388,91 @@ specification.
      - ``make check-powerup`` and ``make check-powerup-netlist`` (three
        release orders at four and three ratios, random starts), the power-up
        runs of the testbench, ``make check-handshake-proof``
+
+
+4  Review of Release 1.2
+========================
+
+The clock gates of release 1.2 change the architecture, so the change was
+given for review with the specification, the interface document, the 1.1.1
+RTL and the RTL patch alone, to a reviewer who had no part in it. The
+reviewer read every new or changed gate against the register or SRAM behind
+it and ran 1.1.1 and 1.2 side by side in a lockstep simulation of their own,
+comparing every port at every edge and the saved contexts at the end, over
+CONDITIONS 8 to 16, ``pclk`` ratios up to 64, random power-up states,
+``test_mode``, ``clk`` resets during LOAD and SAVE and DELAY from 4 to 250.
+No port differed in any run, and each of eight mutants of the gates was
+caught. Glitches, timing and scan shift through stitched chains were read,
+not run. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12-1
+     - The enable of the merge write-port gate was
+       ``delta_valid & (ctrl_write ? apb_wdata[0] : ADAPT_EN)``, so it had a
+       combinational input from ``pclk`` registers, the write data and,
+       through the CTRL decode, the address and write flag. These are masked
+       while no access runs, but a hazard of the synthesized logic at an E7
+       edge with ``ADAPT_EN`` set would leave stale deltas in the write ports
+       for the E8 write, and no timing check covers it.
+     - warning
+     - The gate opens on ``delta_valid & (ADAPT_EN | access)``, which uses
+       ``clk`` registers alone and opens at every edge that the former enable
+       opened (specification, section 13.2). The gates of ``ALIGN_COUNT`` and
+       ``ADAPT_COUNT``, which the review found to take the register decode
+       in the same way, open on their event or any access.
+     - The sign-off's bench and gate-level runs on the 1.2 sources and
+       netlists, the module proof of the merge, the sign-off's crossings
+       and slack checks
+   * - R12-2
+     - The sample registers' gate takes ``smp_valid`` from its pin, so that
+       input ends at a clock-gating check, whose clock arrives earlier than
+       a register's next to the pin, and not at a register.
+     - warning
+     - The gate stays. The sign-off times the gating check of every clock
+       gate, with the port's input delays, in ``func`` at SS and FF.
+     - The sign-off's slack check of the 1.2 layout (setup and hold of
+       the gating checks)
+   * - R12-3
+     - Three gates (sample registers, history read slot, merge write ports)
+       stop edges at which 1.1.1 would have loaded a value that is never
+       read, and the saturation flags' gate is exact only in reachable
+       states. A proof that matches registers one to one between 1.1.1 and
+       1.2 therefore fails, and so does a run that holds ``scan_en`` high
+       without stitched chains.
+     - note
+     - The specification says that a gated register may hold a stale value
+       that is never read (section 13.2). The proofs of 1.2 against 1.1.1
+       compare the modules' outputs from equal states.
+     - ``make check-eco2-formal``, the lockstep runs of this review
+   * - R12-4
+     - The SRAM gates and the APB response gate do not open for a reset,
+       where section 7.2 said that every clock gate does. The function is
+       right, because nothing behind them has a reset value.
+     - note
+     - Section 13.2 names the exception.
+     - Reading of the specification
+   * - R12-5
+     - The SRAM clock pins now sit behind one gate (history) or two
+       (context store), which moves their clock arrival against the
+       registers that send and take their data.
+     - warning
+     - Each new gate is sized or buffered so that every moved clock pin
+       arrives within 15 ps of its 1.1.1 arrival at SS and FF
+       (section 13.4).
+     - The gate stage's arrival check, the sign-off's slack check at SS
+       and FF
+   * - R12-6
+     - The history read gate's enable is the 248-to-1 valid-line mux that
+       fed ``read_enable``, and it now meets a gating check at an earlier
+       clock.
+     - note
+     - None needed while the timing is met.
+     - The sign-off's slack check of the 1.2 layout

@@ -984,7 +984,7 @@ history age counter                                 8      age below 255
 history sample registers                            32     ``smp_valid``
 history read slot                                   8      the read enable of the next edge
 coefficient file saturation flags                   17     a row or target update, or the edge after it
-``ALIGN_COUNT`` and ``ADAPT_COUNT``                 46     their event or their clearing write
+``ALIGN_COUNT`` and ``ADAPT_COUNT``                 46     their event or an APB access
 APB read data and error flag (``clk`` side)         33     the access
 history pairing outputs (``group_bits``,            37     none, kept clocked
 ``group_samples``, ``read_half``)
@@ -1000,8 +1000,10 @@ alone. With ``ADAPT_EN`` clear the stages S1 to S7, the lane reads of the
 coefficient file and the merge still run, because the error history advances
 with every processed group and CTRL can be written at any time (section 3),
 and the maintenance port, the context store and the update bus work as
-before. A gated register may hold a stale value between the edges that its
-gate lets through, and no such value is read.
+before. The gates of the APB response and of the two counters open at every
+APB access, so no new gate takes an enable from a ``pclk`` register. A gated
+register may hold a stale value between the edges that its gate lets
+through, and no such value is read.
 
 The SRAM gates and the APB response gate do not open for a reset, because
 nothing behind them has a reset value (section 7.2).
