@@ -32,6 +32,10 @@ include flow/views.mk
 include scripts/integration.mk
 include scripts/timing.mk
 include eco/eco1.mk
+include eco/eco2_layout.mk
+include eco/eco2_recover.mk
+include eco/eco2.mk
+include scripts/eco2_formal.mk
 include scripts/handshake.mk
 include scripts/powerup.mk
 include scripts/power_activity.mk
@@ -49,70 +53,104 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both layouts, 1.0 and its 1.1 ECO, with their hand-off views and their
-# whole sign-off runs side by side, then the project's own checks on each
-# final netlist and layout, the views timed in a top and the proofs. Every
-# step runs, and any failure fails the target. SIGNOFF_FLAGS=--release applies
-# the release bars to both runs.
+# The three layouts, 1.0, its 1.1 ECO and the 1.2 ECO on that, with their
+# hand-off views and their whole sign-off runs, then the project's own checks
+# on each final netlist and layout, the views timed in a top and the proofs.
+# Every step runs, and any failure fails the target. SIGNOFF_FLAGS=--release
+# applies the release bars to every run.
 SIGNOFF_CORES ?= 7
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUNS   = build/signoff/runs
 
+# The handshake proofs have CPUs 9 to 14 to themselves, and everything else
+# runs on CPUs 0 to 8: the wait run at 1:3 takes PDR 50 to 85 minutes, and
+# its time depends on the load of its cores.
+SIGNOFF_CPUS  ?= 0-8
+SIGNOFF_PIN    = taskset -c $(SIGNOFF_CPUS)
+
 .PHONY: signoff
 signoff:
 	@status=0; built=0; mkdir -p $(SIGNOFF_RUNS); \
-	$(MAKE) --no-print-directory eco1-src || exit 1; \
+	$(MAKE) --no-print-directory eco1-src eco2-src || exit 1; \
 	$(foreach group,$(SIGNOFF_EARLY),( $(MAKE) --no-print-directory $(SIGNOFF_KEEP) $(SIGNOFF_GROUP_$(group)) \
 	    > $(SIGNOFF_RUNS)/$(group).log 2>&1; echo $$? > $(SIGNOFF_RUNS)/$(group).status ) & ) \
-	if $(MAKE) --no-print-directory layout eco1; then \
+	if $(MAKE) --no-print-directory $(SIGNOFF_KEEP) layout eco1; then \
 	    built=1; \
+	    ( $(MAKE) --no-print-directory $(SIGNOFF_KEEP) eco2 $(ECO2)/frozen.toml $(SIGNOFF_LAYOUT_CPUS) \
+	        > $(SIGNOFF_RUNS)/eco2-layout.log 2>&1; echo $$? > $(SIGNOFF_RUNS)/eco2-layout.status ) & eco2_layout=$$!; \
 	    $(MAKE) --no-print-directory handoff || status=1; \
-	    $(MAKE) --no-print-directory eco1-handoff || status=1; \
-	    signoff run signoff/npml.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/npml \
+	    $(MAKE) --no-print-directory $(SIGNOFF_KEEP) eco1-handoff || status=1; \
+	    $(SIGNOFF_PIN) signoff run signoff/npml.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/npml \
 	        > $(SIGNOFF_RUNS)/npml.log 2>&1 & npml_run=$$!; \
-	    signoff run signoff/npml_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/npml_eco1 \
+	    $(SIGNOFF_PIN) signoff run signoff/npml_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/npml_eco1 \
 	        > $(SIGNOFF_RUNS)/npml_eco1.log 2>&1 & eco1_run=$$!; \
-	    wait $$npml_run || status=1; wait $$eco1_run || status=1; \
-	    cat $(SIGNOFF_RUNS)/npml.log $(SIGNOFF_RUNS)/npml_eco1.log; \
+	    wait $$npml_run || status=1; wait $$eco1_run || status=1; wait $$eco2_layout; \
+	    cat $(SIGNOFF_RUNS)/eco2-layout.log; \
+	    if [ "$$(cat $(SIGNOFF_RUNS)/eco2-layout.status)" = 0 ]; then \
+	        ( $(SIGNOFF_PIN) signoff run signoff/npml_eco2.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) \
+	            --out build/signoff/npml_eco2 > $(SIGNOFF_RUNS)/npml_eco2.log 2>&1; \
+	          echo $$? > $(SIGNOFF_RUNS)/npml_eco2.status ) & eco2_run=$$!; \
+	    else \
+	        echo "FAIL: 1.2 layout"; echo 1 > $(SIGNOFF_RUNS)/npml_eco2.status; eco2_run=; \
+	    fi; \
 	    $(foreach group,$(SIGNOFF_GROUPS),( $(MAKE) --no-print-directory $(SIGNOFF_KEEP) $(SIGNOFF_GROUP_$(group)) \
+	        > $(SIGNOFF_RUNS)/$(group).log 2>&1; echo $$? > $(SIGNOFF_RUNS)/$(group).status ) & ) \
+	    [ -z "$$eco2_run" ] || wait $$eco2_run; \
+	    [ "$$(cat $(SIGNOFF_RUNS)/npml_eco2.status)" = 0 ] || status=1; \
+	    cat $(SIGNOFF_RUNS)/npml.log $(SIGNOFF_RUNS)/npml_eco1.log $(SIGNOFF_RUNS)/npml_eco2.log 2>/dev/null; \
+	    $(foreach group,$(SIGNOFF_LATE),( $(MAKE) --no-print-directory $(SIGNOFF_KEEP) $(SIGNOFF_GROUP_$(group)) \
 	        > $(SIGNOFF_RUNS)/$(group).log 2>&1; echo $$? > $(SIGNOFF_RUNS)/$(group).status ) & ) \
 	    wait; \
 	else \
 	    echo "FAIL: layout"; status=1; wait; \
 	fi; \
-	for group in $(SIGNOFF_EARLY) $(SIGNOFF_GROUPS); do \
+	for group in $(SIGNOFF_EARLY) $(SIGNOFF_GROUPS) $(SIGNOFF_LATE); do \
 	    echo "==== $$group"; cat $(SIGNOFF_RUNS)/$$group.log 2>/dev/null; \
 	    [ "$$(cat $(SIGNOFF_RUNS)/$$group.status 2>/dev/null)" = 0 ] || { echo "FAIL: $$group"; status=1; }; \
 	done; \
 	[ $$built = 1 ] || exit 1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
-	$(MAKE) --no-print-directory eco1-check-views || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_KEEP) eco1-check-views || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_KEEP) eco2-check-views || status=1; \
 	$(MAKE) --no-print-directory check-mutant-proofs check-mutant-91-scan || status=1; \
 	$(MAKE) --no-print-directory check-layout-digests || status=1; \
 	exit $$status
 
-# The handshake proof needs only the patched sources, and its wait bound at
-# half periods 1:3 takes PDR about 85 minutes, so it starts first, on cores
-# that the layouts leave free, and runs beside them. The own checks of both
-# layouts and the power-up runs follow the sign-off runs side by side on cores
-# of their own. The patched sources stand ready by then, and no group may
+# Both handshake proofs need only the patched sources, and the wait bound at
+# half periods 1:3 takes PDR 50 to 85 minutes, so they start first, on cores
+# of their own. The 1.2 layout is made beside the hand-off views and sign-off
+# runs of the other two, and its sign-off run follows theirs. Its hand-off
+# views, the own checks of the layouts, the power-up runs, the module proofs
+# of 1.2 against 1.1.1 and the activity of each mode of 1.2 run on CPUs 0 to
+# 8 beside it, and the power of each mode follows it, since it reads its TT
+# parasitics. The patched sources stand ready by then, and no group may
 # rebuild them under another.
-SIGNOFF_EARLY         = handshake
-SIGNOFF_GROUPS        = checks eco1-checks powerup
-SIGNOFF_KEEP          = -o $(ECO1)/design.json -o $(ECO1)/src.sum
-SIGNOFF_GROUP_checks      = checks SCAN_NETLIST=$(BUILD)/final/npml.v CHECK_DEF=$(BUILD)/final/npml.def CHECK_CPUS=8-11
-SIGNOFF_GROUP_eco1-checks = eco1-checks CHECK_CPUS=0-3
-SIGNOFF_GROUP_powerup     = check-powerup check-powerup-netlist POWERUP_CPUS=4-7
-SIGNOFF_GROUP_handshake   = -j3 check-handshake-proof HANDSHAKE_CPUS=9-11
+SIGNOFF_EARLY         = handshake handshake-eco2
+SIGNOFF_GROUPS        = eco2-handoff checks eco1-checks eco2-checks powerup eco2-formal eco2-activity
+SIGNOFF_LATE          = eco2-power
+SIGNOFF_KEEP          = -o $(ECO1)/design.json -o $(ECO1)/src.sum -o $(ECO2)/design.json -o $(ECO2)/src.sum
+SIGNOFF_LAYOUT_CPUS   = ECO2_CPUS=0-7 RECOVER_CPUS=0-7
+SIGNOFF_GROUP_eco2-handoff  = eco2-handoff
+SIGNOFF_GROUP_checks        = checks SCAN_NETLIST=$(BUILD)/final/npml.v CHECK_DEF=$(BUILD)/final/npml.def CHECK_CPUS=0-2
+SIGNOFF_GROUP_eco1-checks   = eco1-checks CHECK_CPUS=3-5
+SIGNOFF_GROUP_eco2-checks   = eco2-checks CHECK_CPUS=6-8
+SIGNOFF_GROUP_powerup       = check-powerup check-powerup-netlist eco2-powerup POWERUP_CPUS=0-8 POWERUP_JOBS=3
+SIGNOFF_GROUP_handshake     = -j3 check-handshake-proof HANDSHAKE_CPUS=9-11
+SIGNOFF_GROUP_handshake-eco2 = -j3 eco2-handshake-proof HANDSHAKE_CPUS=12-14
+SIGNOFF_GROUP_eco2-formal   = -j3 check-eco2-formal ECO2_FORMAL_CPUS=0-8
+SIGNOFF_GROUP_eco2-activity = -j2 power-activity POWER_BUILD=$(ECO2) POWER_CPUS=0-8
+SIGNOFF_GROUP_eco2-power    = -j2 power-modes check-power-targets POWER_BUILD=$(ECO2) \
+                              POWER_SPEF=build/signoff/npml_eco2/parasitics/TT.spef POWER_CPUS=0-8
 
 # ----------------------------------------------------------------------------
 # Layout digests
 # ----------------------------------------------------------------------------
 
-# The final DEF and GDS of both layouts against those of the last release.
-# A GDS is compared with its dates cleared, since every write stamps them.
+# The final DEF and GDS of every layout against the record. A GDS is
+# compared with its dates cleared, since every write stamps them.
 LAYOUT_DIGESTS ?= runs/layout_digests.txt
 ECO1_FINAL      = build/npml_eco1/final
+ECO2_FINAL      = build/npml_eco2/final
 
 .PHONY: check-layout-digests
 check-layout-digests:
@@ -120,5 +158,6 @@ check-layout-digests:
 	@python3 scripts/layout_digest.py --record $(LAYOUT_DIGESTS) \
 	    --file npml.def=$(FINAL)/npml.def --file npml.gds=$(FINAL)/npml.gds \
 	    --file npml_eco1.def=$(ECO1_FINAL)/npml.def --file npml_eco1.gds=$(ECO1_FINAL)/npml.gds \
+	    --file npml_eco2.def=$(ECO2_FINAL)/npml.def --file npml_eco2.gds=$(ECO2_FINAL)/npml.gds \
 	    > build/signoff/layout_digests.log; \
 	status=$$?; cat build/signoff/layout_digests.log; exit $$status

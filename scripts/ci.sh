@@ -46,6 +46,15 @@ function_job=$!
   echo $? > build/ci/function-eco1.status ) &
 function_eco1_job=$!
 
+# The 1.2 ECO's sources get the lock and design checks. Their bench, coverage
+# and mutant runs, whose testbench compile alone takes 14 minutes, are left to
+# make signoff, as are the gate-level runs of every release.
+( make eco2-src > build/ci/function-eco2.log 2>&1 &&
+  signoff run signoff/npml_eco2.toml -j 1 --only lock,design \
+      --out build/signoff/ci-function-eco2 >> build/ci/function-eco2.log 2>&1
+  echo $? > build/ci/function-eco2.status ) &
+function_eco2_job=$!
+
 # ----------------------------------------------------------------------------
 # Flow through placement, floorplan targets, equivalence
 # ----------------------------------------------------------------------------
@@ -75,8 +84,8 @@ step mutant-proofs    make check-mutant-proofs check-mutant-91-scan
 # Function checks, collected
 # ----------------------------------------------------------------------------
 
-wait $function_job $function_eco1_job
-for name in function function-eco1; do
+wait $function_job $function_eco1_job $function_eco2_job
+for name in function function-eco1 function-eco2; do
     log=build/ci/$name.log
     if [ "$(cat build/ci/$name.status 2>/dev/null)" = 0 ] \
        && grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' $log; then

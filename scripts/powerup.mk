@@ -1,23 +1,24 @@
 # ----------------------------------------------------------------------------
-# powerup.mk : first APB transfer after power-up, 1.1 RTL and netlist
+# powerup.mk : first APB transfer after power-up, ECO RTL and netlist
 # ----------------------------------------------------------------------------
 
 ECO1                   ?= build/npml_eco1
-POWERUP_SRC             = $(ECO1)/src
-POWERUP_DIR            ?= $(ECO1)/checks/powerup
+POWERUP_BUILD          ?= $(ECO1)
+POWERUP_SRC             = $(POWERUP_BUILD)/src
+POWERUP_DIR            ?= $(POWERUP_BUILD)/checks/powerup
 POWERUP_CPUS           ?= 6-9
 POWERUP_JOBS           ?= 4
 POWERUP_ORDERS         ?= presetn_first rst_n_first together
 POWERUP_RATIOS         ?= 0.125 1.73 10 64
 POWERUP_SEEDS          ?= 1 2 3 4
-POWERUP_NETLIST        ?= $(ECO1)/final/npml.v
+POWERUP_NETLIST        ?= $(POWERUP_BUILD)/final/npml.v
 POWERUP_NETLIST_RATIOS ?= 0.125 1.73 64
 POWERUP_NETLIST_SEEDS  ?= 1 2 3
 POWERUP_ARGS           ?=
 
 POWERUP_BENCH          = $(POWERUP_SRC)/model/npml_model.sv $(POWERUP_SRC)/tb/npml_tb.sv
-POWERUP_RTL            = $(if $(wildcard $(ECO1)/design.json),$(shell python3 -c 'import json; \
-                         print(" ".join(f for f in json.load(open("$(ECO1)/design.json"))["files"] if "/macros/" not in f))'))
+POWERUP_RTL            = $(if $(wildcard $(POWERUP_BUILD)/design.json),$(shell python3 -c 'import json; \
+                         print(" ".join(f for f in json.load(open("$(POWERUP_BUILD)/design.json"))["files"] if "/macros/" not in f))'))
 POWERUP_RTL_FILES      = $(POWERUP_RTL) $(SRAM_MODELS) $(KIT_CELLS) $(POWERUP_BENCH)
 POWERUP_NETLIST_COPY   = $(POWERUP_DIR)/netlist/netlist.v
 POWERUP_NETLIST_FILES  = $(POWERUP_NETLIST_COPY) $(SRAM_MODELS) $(KIT_CELLS) $(POWERUP_BENCH)
@@ -84,7 +85,7 @@ endef
 
 # Each run once in four states, where the registers without a reset start
 # unknown, and from random two-state starts of every register of the design
-check-powerup: $(ECO1)/design.json
+check-powerup: $(POWERUP_BUILD)/design.json
 	$(call need_files,$(POWERUP_RTL_FILES),powerup)
 	@rm -rf $(POWERUP_DIR)/rtl && mkdir -p $(POWERUP_DIR)/rtl
 	@$(call powerup_runs,$(POWERUP_RATIOS),four $(POWERUP_SEEDS)) > $(POWERUP_DIR)/rtl/runs.txt
@@ -100,7 +101,7 @@ check-powerup: $(ECO1)/design.json
 # The kit models its RVT cells alone, so a copy of the netlist names RVT cells
 # throughout. The random start of a netlist without the cells' timing comes
 # with the activity macro, whose file is not read and is removed.
-check-powerup-netlist: $(ECO1)/design.json
+check-powerup-netlist: $(POWERUP_BUILD)/design.json
 	$(call need_files,$(POWERUP_NETLIST) $(SRAM_MODELS) $(KIT_CELLS) $(POWERUP_BENCH),powerup netlist)
 	@rm -rf $(POWERUP_DIR)/netlist && mkdir -p $(POWERUP_DIR)/netlist
 	@sed -E 's/_ASAP7_75t_(SL|L) /_ASAP7_75t_R /' $(POWERUP_NETLIST) > $(POWERUP_NETLIST_COPY)
