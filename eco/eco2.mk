@@ -62,9 +62,12 @@ eco2: $(RECOVER_OUTPUT)
 # Frozen table
 # ----------------------------------------------------------------------------
 
-$(ECO2)/frozen.toml: $(RECOVER_OUTPUT) scripts/eco2_frozen.py
+# The moved cells are read from the final DEF against that of 1.1.1, so the
+# table is made after make eco2.
+$(ECO2)/frozen.toml: eco2 scripts/eco2_frozen.py
 	python3 scripts/eco2_frozen.py --cells $(ECO2)/reports/eco2/cells.rpt --gates $(ECO2)/eco2_summary.txt \
-	    --recover $(ECO2)/recover_summary.txt > $@.new && mv $@.new $@
+	    --recover $(ECO2)/recover_summary.txt --start $(ECO1)/final/npml.def --final $(ECO2)/final/npml.def \
+	    > $@.new && mv $@.new $@
 
 .PHONY: eco2-frozen
 eco2-frozen: $(ECO2)/frozen.toml

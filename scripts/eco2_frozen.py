@@ -11,6 +11,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--cells", required=True, help="cells report of the gate stage")
 parser.add_argument("--gates", required=True, help="summary of the gate stage")
 parser.add_argument("--recover", required=True, help="summary of the recovery stage")
+parser.add_argument("--start", required=True, help="DEF of the 1.1.1 layout")
+parser.add_argument("--final", required=True, help="DEF of the 1.2 layout")
 args = parser.parse_args()
 
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL|TAP)")
@@ -37,6 +39,24 @@ for line in open(args.cells):
         continue
     kinds.setdefault(kind, []).append(name)
 
+def placements(path):
+    places = {}
+    inside = False
+    for line in open(path):
+        if line.startswith("COMPONENTS"):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif inside and line.lstrip().startswith("- "):
+            match = re.match(r"\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+            if not match:
+                sys.exit(f"eco2_frozen: unreadable component in {path}: {line.rstrip()}")
+            places[match.group(1).replace("\\", "")] = match.groups()[1:]
+    if not places:
+        sys.exit(f"eco2_frozen: no components in {path}")
+    return places
+
+
 gates = figures(args.gates, r"^(\S+)\s+(\S+)$")
 recover = figures(args.recover, r"^(cells resized|cells moved|verdict)\s+(\S+)")
 if gates.get("result") != "pass" or recover.get("verdict", "").rstrip(",") != "PASS":
@@ -44,14 +64,20 @@ if gates.get("result") != "pass" or recover.get("verdict", "").rstrip(",") != "P
 
 added = len(kinds.get("added", [])) + len(kinds.get("hold", [])) + len(kinds.get("setup", []))
 removed = sorted(kinds.get("removed", []))
-moved = sorted(kinds.get("moved", []))
+
+# Standing cells that legalization beside a hold buffer moved, which the
+# stages do not list
+before = placements(args.start)
+after = placements(args.final)
+moved = sorted(name for name, (master, x, y, orient) in before.items()
+               if not PHYSICAL.match(master) and name in after and after[name][1:] != (x, y, orient))
 terms = [(name, int(gates[name])) for name in
          ("gate_cells", "buffers_below", "cone_cells", "isolation_buffers", "hold_buffers", "setup_repair_cells")]
 if sum(value for _, value in terms) != added:
     sys.exit(f"eco2_frozen: the summary's terms add up to {sum(value for _, value in terms)}, "
              f"the cells report lists {added} added cells")
 resized = len(kinds.get("resized", [])) + int(recover["cells_resized"])
-moved_count = len(moved) + int(recover["cells_moved"])
+moved_count = len(moved)
 
 lines = [
     "# ----------------------------------------------------------------------------",
@@ -78,7 +104,8 @@ if names:
         lines.append("    " + " ".join(f'"{name}",' for name in names[start:start + 2]).rstrip())
     lines.append("]")
     lines.append('reason = "release 1.2 drives the moved clock pins from its new gates, which replace the clock '
-                 'buffers that drove them and the enable logic of the gate whose enable changed"')
+                 'buffers that drove them and the enable logic of the gate whose enable changed, and the '
+                 'legalization of the new cells moves standing cells beside them"')
 lines += [
     "",
     "# ----------------------------------------------------------------------------",
