@@ -47,14 +47,16 @@ eco2-synth: $(ECO2)/design.json
 # Final views of the 1.2 layout
 # ----------------------------------------------------------------------------
 
-# The gate stage and the recovery stand in eco2_layout.mk and eco2_recover.mk.
-# The repair and final stages of flow/flow.mk read 9_route.odb of their build
-# folder, so the recovered layout also stands there under that name.
+# The gate stage stands in eco2_layout.mk. The repair and final stages of
+# flow/flow.mk read 9_route.odb of their build folder, so the gated layout
+# also stands there under that name. The power recovery of eco2_recover.mk
+# keeps no database on the gated layout yet, so it is not part of the chain
+# (make eco2-recover runs it).
 # Neither stage adds, removes or moves a flip-flop, so the scan chains are
 # those of 1.1.1, which the scan check shifts through on the 1.2 netlist.
 .PHONY: eco2
-eco2: $(RECOVER_OUTPUT)
-	@ln -f $(RECOVER_OUTPUT) $(ECO2)/9_route.odb
+eco2: $(ECO2)/11_eco2.odb
+	@ln -f $(ECO2)/11_eco2.odb $(ECO2)/9_route.odb
 	@cmp -s $(ECO1)/scan_chains.txt $(ECO2)/scan_chains.txt || cp $(ECO1)/scan_chains.txt $(ECO2)/scan_chains.txt
 	@$(MAKE) --no-print-directory BUILD=$(ECO2) -o $(ECO2)/9_route.odb final gds
 
@@ -66,7 +68,7 @@ eco2: $(RECOVER_OUTPUT)
 # table is made after make eco2.
 $(ECO2)/frozen.toml: eco2 scripts/eco2_frozen.py
 	python3 scripts/eco2_frozen.py --cells $(ECO2)/reports/eco2/cells.rpt --gates $(ECO2)/eco2_summary.txt \
-	    --recover $(ECO2)/recover_summary.txt --start $(ECO1)/final/npml.def --final $(ECO2)/final/npml.def \
+	    --start $(ECO1)/final/npml.def --final $(ECO2)/final/npml.def \
 	    > $@.new && mv $@.new $@
 
 .PHONY: eco2-frozen

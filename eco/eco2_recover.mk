@@ -11,6 +11,13 @@ RECOVER_REFERENCE ?= build/npml_eco1/final/npml.odb
 RECOVER_ACTIVITY  ?= build/npml_eco1/power_modes/adapting.saif
 RECOVER_SCOPE     ?= npml_tb/dut
 RECOVER_CPUS      ?= 8-11
+
+# Ends within these margins of the 1.1.1 worst slack (ps) lose no slack. The
+# sign-off's timer ranks the paths otherwise than the stage's: with a setup
+# margin of 5 ps the sign-off found 0.5 ps of func setup lost on a lane path
+# and 0.2 ps of shift setup, where the stage's own timing showed no loss.
+RECOVER_SETUP_GUARD ?= 20
+RECOVER_HOLD_GUARD  ?= 5
 RECOVER_THREADS   ?= 4
 
 RECOVER_FIGURES    = $(ECO2)/recover_reference.txt

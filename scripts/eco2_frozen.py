@@ -10,7 +10,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--cells", required=True, help="cells report of the gate stage")
 parser.add_argument("--gates", required=True, help="summary of the gate stage")
-parser.add_argument("--recover", required=True, help="summary of the recovery stage")
+parser.add_argument("--recover", help="summary of the recovery stage, when it is part of the layout")
 parser.add_argument("--start", required=True, help="DEF of the 1.1.1 layout")
 parser.add_argument("--final", required=True, help="DEF of the 1.2 layout")
 args = parser.parse_args()
@@ -58,7 +58,8 @@ def placements(path):
 
 
 gates = figures(args.gates, r"^(\S+)\s+(\S+)$")
-recover = figures(args.recover, r"^(cells resized|cells moved|verdict)\s+(\S+)")
+recover = figures(args.recover, r"^(cells resized|cells moved|verdict)\s+(\S+)") if args.recover else \
+    {"verdict": "PASS", "cells_resized": "0", "cells_moved": "0"}
 if gates.get("result") != "pass" or recover.get("verdict", "").rstrip(",") != "PASS":
     sys.exit("eco2_frozen: a stage did not pass, so it wrote no database to take the table from")
 
@@ -88,9 +89,9 @@ lines = [
     "# recovery stages (make eco2-frozen), and compared with a fresh copy by the",
     "# rebuilt check.",
     "",
-    "# The 1.2 layout is the routed 1.1.1 layout with the new clock gates and the",
-    "# recovery's resized cells, which stay in place. Fill around new and removed",
-    "# cells is placed again, which placement does not count.",
+    "# The 1.2 layout is the routed 1.1.1 layout with the new clock gates. Fill",
+    "# around new and removed cells is placed again, which placement does not",
+    "# count.",
     "[frozen]",
     'start  = "build/npml_eco1/final/npml.def"',
     'keep   = ["pins", "pin_order", "outline", "placement"]',
@@ -113,7 +114,8 @@ lines += [
     "# ----------------------------------------------------------------------------",
     "",
     "# Cells added: " + ", ".join(f"{name.replace('_', ' ')} {value}" for name, value in terms) + ".",
-    f"# The recovery resizes {recover['cells_resized']} cells in place and moves {recover['cells_moved']}.",
+    f"# The recovery resizes {recover['cells_resized']} cells in place and moves {recover['cells_moved']}."
+    if args.recover else "# The layout has no recovery stage, so no cell is resized.",
 ]
 for figure, bound in (("cells_added", added), ("cells_removed", len(removed)),
                       ("cells_moved", moved_count), ("cells_resized", resized)):

@@ -205,7 +205,7 @@ class Anchors:
         self.proofs = collections.Counter()
         nets = []
         for port in old.inputs:
-            nets.append((old.port_nets[port], "port"))
+            nets.append((self.below_port_buffer(old.port_nets[port]), "port"))
         for key, name in sorted(old_design.registers.items()):
             if key in new_design.registers:
                 instance = old.instances[name]
@@ -246,6 +246,19 @@ class Anchors:
         for net in copies:
             for copy_net in self.copies(net, 3):
                 self.add(copy_net, self.kind_of[net])
+
+    # Every input port drives a buffer alone, and a cone starts below it, so
+    # that no new logic meets the port
+    def below_port_buffer(self, net):
+        loads = [(name, pin) for name, pin in self.old.loads.get(net, []) if name != "port"]
+        if len(loads) == 1:
+            name = loads[0][0]
+            cell = self.old.cell(name)
+            if cell.single_input() == "buffer":
+                output = self.old.instances[name].pins.get(cell.outputs[0])
+                if output is not None:
+                    return output
+        return net
 
     def above_buffers(self, net):
         while True:
@@ -411,7 +424,7 @@ class Builder:
             if source[1] not in self.old.port_nets:
                 raise Failure(f"port {source[1]} is not in the 1.1.1 netlist")
             self.stops["port"] += 1
-            return self.old.port_nets[source[1]], True
+            return anchors.below_port_buffer(self.old.port_nets[source[1]]), True
         name, pin = source
         cell = self.new.cell(name)
         if cell.kind == "tie":

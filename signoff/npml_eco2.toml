@@ -29,6 +29,16 @@ to_ns   = "workload_end_ns"
 figure = "power_mw"
 max    = 35.469
 
+# No loss of setup or hold against the 1.1.1 sign-off, func setup at SS and
+# hold at FF (Danderyd-NPML Specification, section 13.4)
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.041836
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.009346
+
 # The bench's ratio runs span a pclk period from 1/8 of the clk period to 64
 # clk periods.
 [[goal]]
