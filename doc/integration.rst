@@ -390,6 +390,29 @@ SS      ``PVT_0P63V_100C``      100 C        0.63 V   0.956 mW
 FF      ``PVT_0P77V_0C``        0 C          0.77 V   0.089 mW
 ======  ======================  ===========  =======  =============
 
+The 1.2 layout (run E3, ``runs/e3_eco2.rst``) gives the figures below by the
+same method, with the sign-off's TT parasitics of that layout. Its gates
+stop the history SRAM's clocks in idle and the merge write ports and what
+only they feed in tracking.
+
+==============  ==========  ========  ==========  ==============  ========================
+Mode            Measured    Cells     SRAM views  1.1.1 measured  Target (specification)
+==============  ==========  ========  ==========  ==============  ========================
+adapting        28.575 mW   22.546    6.030       28.607 mW       28.473 mW, missed
+tracking        19.756 mW   13.726    6.030       23.839 mW       20.645 mW, met
+idle            2.438 mW    1.793     0.645       8.046 mW        2.437 mW, missed
+clocks stopped  0.785 mW    0.141     0.645       0.785 mW        0.786 mW, met
+==============  ==========  ========  ==========  ==============  ========================
+
+The idle floor of the 1.2 layout is 2.438 mW at TT: leakage 0.785 mW, the
+clock network 1.068 mW (the tree from the pins to the gates 0.962 mW),
+registers 0.481 mW and logic 0.103 mW. In idle 481 of 5,140 flops are
+clocked, the 361 that the specification keeps clocked and 120 without a
+reason (section 13.2 of the specification), and no SRAM clock toggles. With
+the clocks stopped the cells leak 0.141 mW at TT, 0.960 mW at SS and
+0.089 mW at FF. The share of clocked flops is 96.0% in adapting and 47.3% in
+tracking.
+
 Every SRAM figure rests on the typical-only views and is an estimate, and the
 7 mW of macro power is an assumption (Danderyd-NPML Specification,
 section 11.7). The activity comes from runs without cell delays, so glitch

@@ -44,6 +44,7 @@ with macros.
    S13     c3e42a7   1.1.1 PASS    +41.8     0       +9.3      --         0     10,487     52,512
    S14     0f1d008   release (8)   +41.8     0       +9.3      --         0     10,487     52,512
    S15     fd1e7b3   release PASS  +41.8     0       +9.3      --         0     10,487     52,512
+   E3-S    107b8ef   1.2 OPEN (9)  +41.6     0       +9.9      --         0     --         52,568
    ======= ========= ============= ========= ======= ========= ========== ===== ========== ========
 
 (1) Before hold repair, ideal clocks. (2) Three global-route cell edges over
@@ -66,7 +67,9 @@ at half periods 1:3 timed out. Figures of the 1.1.1 layout, and
 those of 1.0 equal S9. S15 is the release run of 1.1.1 after the wait bound
 was proved (H1) and the recipe fixed: ``make signoff SIGNOFF_FLAGS=--release``
 in a clean clone exited 0, with every sign-off run, own check, views check,
-proof and digest passed; its figures equal S14.
+proof and digest passed; its figures equal S14. (9) The 1.2 ECO layout,
+signed off with ``signoff/npml_eco2.toml``; OPEN on the adapting power goal
+and a func setup loss of 0.20 ps against 1.1.1 (``runs/e3_eco2.rst``).
 
 Runs that checked function or analysis and made no layout are listed below.
 
@@ -80,6 +83,7 @@ Runs that checked function or analysis and made no layout are listed below.
    I1      d2ad341   hand-off IR report against the sign-off's analysis
    P1      c3e42a7   first transfer after power-up, fix R32
    H1      238229c   wait bound at half periods 1:3 after fix R32
+   P2      c385a3a   power of each operating mode of 1.1.1
    ======= ========= =====================================================
 
 2 Records
@@ -127,6 +131,12 @@ Runs that checked function or analysis and made no layout are listed below.
   R32, proved by PDR with a longer limit, and bounded runs (H1).
 * ``s13_release111.rst``: release 1.1.1, the whole sign-off run S13 of the
   rebuilt 1.1 layout and the release runs S14 and S15.
+* ``p2_power_modes.rst``: the power of each operating mode of 1.1.1, from
+  which the targets of 1.2 were derived (P2).
+* ``e3_eco2.rst``: release 1.2, its clock gates, gate stage, recovery and
+  the sign-off run E3-S of its layout (E3).
+* ``history.rst``: the releases up to 1.1.1 and the items that each closed
+  and left open.
 
 3 RTL freeze
 ============
