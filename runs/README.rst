@@ -44,7 +44,7 @@ with macros.
    S13     c3e42a7   1.1.1 PASS    +41.8     0       +9.3      --         0     10,487     52,512
    S14     0f1d008   release (8)   +41.8     0       +9.3      --         0     10,487     52,512
    S15     fd1e7b3   release PASS  +41.8     0       +9.3      --         0     10,487     52,512
-   E3-S    107b8ef   1.2 OPEN (9)  +41.6     0       +9.9      --         0     --         52,568
+   E3-S    107b8ef   1.2 FAIL (9)  +41.6     0       +9.9      --         0     10,497     52,568
    ======= ========= ============= ========= ======= ========= ========== ===== ========== ========
 
 (1) Before hold repair, ideal clocks. (2) Three global-route cell edges over
@@ -68,8 +68,9 @@ those of 1.0 equal S9. S15 is the release run of 1.1.1 after the wait bound
 was proved (H1) and the recipe fixed: ``make signoff SIGNOFF_FLAGS=--release``
 in a clean clone exited 0, with every sign-off run, own check, views check,
 proof and digest passed; its figures equal S14. (9) The 1.2 ECO layout,
-signed off with ``signoff/npml_eco2.toml``; OPEN on the adapting power goal
-and a func setup loss of 0.20 ps against 1.1.1 (``runs/e3_eco2.rst``).
+signed off with ``signoff/npml_eco2.toml``: FAIL on the goals of adapting
+power, func setup against 1.1.1 and resized cells, and on ``record``, which
+had no row of the configuration yet (``runs/e3_eco2.rst``, section 6).
 
 Runs that checked function or analysis and made no layout are listed below.
 

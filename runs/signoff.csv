@@ -38,3 +38,24 @@ npml_eco1,setup_slack_ns,0.041836
 npml_eco1,synth_cells,46758
 npml_eco1,timed_endpoints,22246
 npml_eco1,wire_length_um,428252
+npml_eco2,bench_adapt_gsps,4
+npml_eco2,bench_cycles,20582
+npml_eco2,bench_max_wait_edges,11
+npml_eco2,bench_pclk_ratio,10
+npml_eco2,bench_powerup_wait_edges,0
+npml_eco2,bench_update_latency_cycles,10
+npml_eco2,bench_workload_end_ns,20568.5
+npml_eco2,bench_workload_start_ns,568.5
+npml_eco2,cell_area_um2,7406.67
+npml_eco2,core_area_um2,18181.3
+npml_eco2,die_area_um2,18777
+npml_eco2,excepted_endpoints,14648
+npml_eco2,exceptions,10
+npml_eco2,hold_slack_ns,0.009869
+npml_eco2,max_delays_ns,1
+npml_eco2,period_ns,1
+npml_eco2,power_mw,35.5719
+npml_eco2,setup_slack_ns,0.041637
+npml_eco2,synth_cells,46517
+npml_eco2,timed_endpoints,22284
+npml_eco2,wire_length_um,429338

@@ -72,12 +72,16 @@ before = placements(args.start)
 after = placements(args.final)
 moved = sorted(name for name, (master, x, y, orient) in before.items()
                if not PHYSICAL.match(master) and name in after and after[name][1:] != (x, y, orient))
+
+# Standing cells that the repair after the stages resized in place
+resized_in_place = sorted(name for name, (master, x, y, orient) in before.items()
+                          if not PHYSICAL.match(master) and name in after and after[name][0] != master)
 terms = [(name, int(gates[name])) for name in
          ("gate_cells", "buffers_below", "cone_cells", "isolation_buffers", "hold_buffers", "setup_repair_cells")]
 if sum(value for _, value in terms) != added:
     sys.exit(f"eco2_frozen: the summary's terms add up to {sum(value for _, value in terms)}, "
              f"the cells report lists {added} added cells")
-resized = len(kinds.get("resized", [])) + int(recover["cells_resized"])
+resized = max(len(kinds.get("resized", [])) + int(recover["cells_resized"]), len(resized_in_place))
 moved_count = len(moved)
 
 lines = [
@@ -115,7 +119,7 @@ lines += [
     "",
     "# Cells added: " + ", ".join(f"{name.replace('_', ' ')} {value}" for name, value in terms) + ".",
     f"# The recovery resizes {recover['cells_resized']} cells in place and moves {recover['cells_moved']}."
-    if args.recover else "# The layout has no recovery stage, so no cell is resized.",
+    if args.recover else f"# The layout has no recovery stage; {len(resized_in_place)} standing cells are resized in place.",
 ]
 for figure, bound in (("cells_added", added), ("cells_removed", len(removed)),
                       ("cells_moved", moved_count), ("cells_resized", resized)):

@@ -48,8 +48,8 @@ section 13).
 | Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, no loss against 1.1.1 | setup slack +41.64 ps (func), +143.91 ps (shift) | +41.84 ps, +143.3 ps | met, but func setup 0.20 ps below 1.1.1 (open) |
 | Hold at FF, 8 ps uncertainty | no violation, no loss | +9.87 ps | +9.35 ps | met |
 | APB clock, asynchronous, clock ratio | 100 MHz, pclk period from 1/8 to 64 clk periods | met in both modes, bench ratios 0.125 to 64 | the same | met |
-| Decision to updated coefficient, adaptation rate | at most 12 cycles, 4 GS/s | 10 cycles, 4.0 GS/s (1.2 sources) | 10 cycles, 4.0 GS/s | met |
-| Port registers from the mean clock arrival | at most 50 ps | 15.4 ps at SS (gate stage) | 9.0 ps | met |
+| Decision to updated coefficient, adaptation rate | at most 12 cycles, 4 GS/s | 10 cycles, 4.0 GS/s | 10 cycles, 4.0 GS/s | met |
+| Port registers from the mean clock arrival | at most 50 ps | clocks check passed; 15.4 ps at SS in the gate stage's timing | 9.0 ps | met |
 | New clock gates, sink arrival | within 15 ps of 1.1.1 at SS and FF | at most 12.1 ps, transition at most 56.5 ps | -- | met |
 | Full scan, Vt mix | every flop on 16 chains; SLVT at most 28%, RVT at least 35% | 5,134 flops shifted on 16 chains; SLVT 13.6%, RVT 68.0% | 5,134; 13.6%, 68.0% | met |
 | Outline, signal layers | 162.108 x 115.830 um, M1 to M7 | unchanged (frozen check) | 18,777 um² | met |
@@ -63,10 +63,12 @@ drop) are estimates.
 
 ## Open items
 
-- Release 1.2 is not released. Its sign-off run E3-S ends OPEN on the two
-  rows of `signoff/pending` for its configuration: the adapting power goal
-  (35.575 mW with the assumed macro power, goal 35.469 mW) and func setup
-  0.20 ps below 1.1.1. The power recovery stage keeps no database on the
+- Release 1.2 is not released. Its sign-off run E3-S ended FAIL on the
+  goals of adapting power (35.572 mW, goal 35.469 mW), func setup 0.20 ps
+  below 1.1.1 and three resized cells that the frozen table had not
+  counted, and on `record`, which had no row of the configuration yet. The
+  table and the record rows were made after the run, which must be run
+  again; the first two goals stand in `signoff/pending`. The power recovery stage keeps no database on the
   gated layout, so the 1.2 layout has none (`runs/e3_eco2.rst`, section 5).
 - Own checks of 1.2 with misses, listed in `signoff/pending`: idle power and
   the 120 flops clocked in idle without a reason, and the cells' SS leakage
