@@ -216,7 +216,22 @@ those 120. Adapting falls by 0.032 mW only, because every unit works at full
 rate there and the recovery is not in the layout. The SS leakage rises by
 0.004 mW with the 64 added cells.
 
-8 Open
+8 make signoff with three layouts
+=================================
+
+``make signoff`` now makes the 1.2 layout beside the hand-off views and
+sign-off runs of 1.0 and 1.1.1 and signs it off after them, with its own
+checks, power-up runs, module proofs and the activity of each mode beside
+that run, and the power of each mode and its targets after it. The third
+layout and the wait run at half periods 1:3 are kept apart by cores: the two
+handshake proofs, of 1.1.1 and of 1.2, start first on CPUs 9 to 11 and 12 to
+14, and every other step, the layouts, the sign-off runs (through
+``taskset``) and the own checks, is pinned to CPUs 0 to 8. In this session
+the 1.2 handshake proof ran on CPUs 12 to 14 beside E3-S on 0 to 8, and its
+wait run at 1:3 took 1,335 s. The whole target has not been run with three
+layouts.
+
+9 Open
 ======
 
 * Adapting power misses its target by 0.102 mW, and the sign-off's

@@ -68,8 +68,9 @@ drop) are estimates.
   below 1.1.1 and three resized cells that the frozen table had not
   counted, and on `record`, which had no row of the configuration yet. The
   table and the record rows were made after the run, which must be run
-  again; the first two goals stand in `signoff/pending`. The power recovery stage keeps no database on the
-  gated layout, so the 1.2 layout has none (`runs/e3_eco2.rst`, section 5).
+  again; the first two goals stand in `signoff/pending`. The power
+  recovery stage keeps no database on the gated layout, so the 1.2 layout
+  has none (`runs/e3_eco2.rst`, section 5).
 - Own checks of 1.2 with misses, listed in `signoff/pending`: idle power and
   the 120 flops clocked in idle without a reason, and the cells' SS leakage
   with the clocks stopped.
@@ -102,11 +103,11 @@ versions and steps. Only SIGNOFF PASS of `signoff` is signed off.
 | `make -j3 check-handshake-proof eco2-handshake-proof` | The formal check of the reset handshake on the 1.1.1 and 1.2 sources |
 
 `make ci` runs the sign-off command's lock, design, bench, coverage and
-mutant checks of 1.0 and 1.1.1 and the lock, design and bench checks of 1.2,
+mutant checks of 1.0 and 1.1.1 and the lock and design checks of 1.2,
 beside the flow to placement, the floorplan check, the equivalence proof of
 the placed netlist, the early sign-off run, the bench at eight conditions,
 the counter wrap, the R5 criterion at seed 4 with its fault and the mutant
-proofs. It leaves to `make signoff` the coverage and mutant checks of 1.2,
+proofs. It leaves to `make signoff` the bench, coverage and mutant checks of 1.2,
 the gate-level runs of every release, the power-up runs, the handshake and
 module proofs and the R5 seeds 5 to 8. `.ci/run` installs what it needs and
 calls `make ci`.
