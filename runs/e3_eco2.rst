@@ -150,13 +150,13 @@ Run E3-S is ``signoff run signoff/npml_eco2.toml`` on the layout that
 other cores gave a byte-identical DEF. The timing checks read as follows,
 against the 1.1.1 sign-off.
 
-=======================  ==========  ==========  =======
-Worst slack              1.1.1 (S15)  1.2 (E3-S)  Change
-=======================  ==========  ==========  =======
-func setup, SS           +41.84 ps   +41.64 ps   -0.20
-func hold, FF            +9.35 ps    +9.87 ps    +0.52
-shift setup, SS          +143.3 ps   +143.91 ps  +0.6
-=======================  ==========  ==========  =======
+=================  ===========  ==========  ========
+Worst slack        1.1.1 (S15)  1.2 (E3-S)  Change
+=================  ===========  ==========  ========
+func setup, SS     +41.84 ps    +41.64 ps   -0.20 ps
+func hold, FF      +9.35 ps     +9.87 ps    +0.52 ps
+shift setup, SS    +143.3 ps    +143.91 ps  +0.6 ps
+=================  ===========  ==========  ========
 
 The func setup loss lies on ``lane[1].u_lane.s3_error[1]`` to
 ``lane[2].u_lane.s4_sum[18]``, far from the new cells. The gate stage moved
