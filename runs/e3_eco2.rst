@@ -231,6 +231,12 @@ the 1.2 handshake proof ran on CPUs 12 to 14 beside E3-S on 0 to 8, and its
 wait run at 1:3 took 1,335 s. The whole target has not been run with three
 layouts.
 
+``.ci/run`` ran in a clean clone of 1f4b1e6 with an empty build folder and
+an empty HOME, beside no other run. It passed in 22 min 1 s, 9 passed,
+0 failed, with the lock and design checks of 1.2 beside the function checks
+of 1.0 and 1.1.1. The commits after 1f4b1e6 change records, documents and
+the table of steps in ``tools/README.rst`` only.
+
 9 Open
 ======
 
