@@ -66,10 +66,9 @@ and a decision group at each edge at which ``dec_valid`` is high. There is no
 backpressure. The decision group taken at edge t belongs to the sample group
 taken at edge t - ``DECISION_DELAY``. Edges are counted from edge 0, the first
 edge at which the synchronized ``clk`` reset is inactive. In release 1.1 it
-follows the exchange that ends the ``clk`` reset, at the earliest about ten
-``clk`` edges and five ``pclk`` edges after ``rst_n`` rises, and samples before
-it are ignored (Danderyd-NPML Specification, section 7.2). In release 1.0,
-which stretched the reset, it was the 68th or the 69th.
+follows the exchange that ends the ``clk`` reset (Danderyd-NPML Specification,
+section 7.2), and samples before it are ignored. In release 1.0, which
+stretched the reset, it was the 68th or the 69th.
 
 ==============================================  ========================================================
 Case                                            Outcome
@@ -140,10 +139,12 @@ The timing of a transfer in release 1.1 is given below.
 ===============================  ==========================================================================
 Step                             Edge
 ===============================  ==========================================================================
-ID access, or any access while   ``apb_pready`` high after P0, transfer ends at P1 (no wait state)
-the watch shows ``rst_n``
+ID access, or any access while   ``apb_pready`` high after P0, transfer ends at P1 (no wait state),
+the watch shows ``rst_n``        except after ``presetn`` and while an abandoned request stands (section 8)
 request raised                   P0, or the first later P edge at which the previous acknowledge and the
-                                 ``clk`` side's down request are seen low and its ready flag high
+                                 ``clk`` side's down request are seen low and its ready flag high, but
+                                 not before the sixth P edge after ``presetn`` rises nor while an
+                                 abandoned request stands (section 8)
 access performed (A)             fourth ``clk`` edge after the request rises, fifth with a late synchronizer
 acknowledge raised               A, or A + 1 for a STATUS write
 ``apb_pready`` raised            fourth P edge after the acknowledge rises, request dropped at the same edge
@@ -208,7 +209,8 @@ only, a write of any value clears the register).
 ---------------
 
 The ID register is served in the ``pclk`` domain, also while the ``clk``
-domain is in reset.
+domain is in reset. It is served with no wait state, except after ``presetn``
+and while an abandoned request stands (section 8).
 
 =======  ===========  =========================================
 Bits     Field        Value
@@ -223,7 +225,8 @@ Bits     Field        Value
 
 CTRL can be written at any time. The enables act at the write edge E8 of each
 group, and with ``ADAPT_EN`` clear the LMS update writes no row and no target.
-The register holds the fields below.
+A CTRL write at A acts on the groups whose E8 comes after A. The register holds
+the fields below.
 
 =====  ==========  =====  ============================================
 Bit    Field       Reset  Function
@@ -298,8 +301,8 @@ Bit    Field       Access  Set when                                             
 ----------------
 
 A CMD write starts the command below on the context in bits [12:8] (0 to 31).
-It is refused while ``ADAPT_EN`` or ``BUSY`` is set. Op 0 is accepted
-otherwise and does nothing, and sets no ``CMD_DONE``.
+It is refused while ``ADAPT_EN`` or ``BUSY`` is set. The op is in bits [1:0].
+Op 0 is accepted otherwise and does nothing, and sets no ``CMD_DONE``.
 
 =======  ==========  ===========================================================
 Op       Command     Action
@@ -428,7 +431,8 @@ given below.
    * - sample write and the history read
      - different words, kept apart by ``DECISION_DELAY`` >= 4
    * - ID access during any other activity
-     - served in ``pclk`` with no wait state
+     - served in ``pclk`` with no wait state, except after ``presetn`` and
+       while an abandoned request stands (next table)
 
 The effect of the resets on APB transfers in release 1.1 is given below. It
 holds for a ``pclk`` period from 1/8 of the ``clk`` period up to 64 ``clk``
@@ -446,9 +450,15 @@ an effect, as a SAVE that the reset cut short (section 7).
    * - Case
      - Outcome
    * - access while the watch shows ``rst_n`` asserted
-     - ID served, any other access ends at P1 with ``apb_pslverr``. The watch
-       shows the reset from the second or third P edge after ``rst_n`` falls
-       to the fourth or fifth after it rises.
+     - ID served, any other access ends at P1 with ``apb_pslverr``, except
+       after ``presetn`` (below). The watch shows the reset from the second or
+       third P edge after ``rst_n`` falls to the fourth or fifth after it
+       rises.
+   * - access other than ID that waits to be raised (for the previous
+       acknowledge, an abandoned request or the ready flag) when the watch
+       starts to show ``rst_n`` asserted
+     - ends with ``apb_pslverr``, without effect, two P edges after the watch
+       rises (the fourth or fifth P edge after ``rst_n`` falls)
    * - request raised, and a ``clk`` reset before A
      - ends with ``apb_pslverr``, read data 0, at the P edge at which the
        ``clk`` side's down request is seen, after ``rst_n`` is released
@@ -468,26 +478,32 @@ an effect, as a SAVE that the reset cut short (section 7).
      - abandoned without a response, and performed once or not at all. The
        slave holds the request, its address and its data until it sees the
        acknowledge or the down request.
-   * - first access after ``presetn`` is released
-     - ends with ``apb_pslverr`` in its first access cycle if the watch
-       shows ``rst_n`` asserted and the access is not to ID. Otherwise it
-       waits until any abandoned request is finished, the acknowledge and
-       the down request are seen low and the ready flag high, then proceeds
-       normally
+   * - access after ``presetn`` is released
+     - The slave is still in reset at the fourth P edge after ``presetn``
+       rises, the earliest P0. At the fifth its only response is
+       ``apb_pslverr`` to an access other than ID that the watch shows in a
+       ``clk`` reset. From the sixth, once no abandoned request stands, it
+       serves ID and raises requests as at any other time. With P0 at the
+       fourth edge, an ID access ends at P0 + 3 (P0 + 2 with P0 at the
+       fifth, P1 from the sixth), and an access that the watch shows in a
+       ``clk`` reset at the fifth edge ends with ``apb_pslverr`` at P0 + 2,
+       without effect. While an abandoned request stands, an ID access waits
+       until the slave has dropped it, and so does every access that the
+       watch lets through.
    * - first access after power-up, with P0 at the fourth P edge after
        ``presetn`` rises
      - completes normally if ``rst_n`` is released with ``presetn`` or
        before it. If ``rst_n`` is released three or more P periods after
-       ``presetn``, it ends with ``apb_pslverr`` three P edges after P0 and
-       has no effect. A release in between gives one of these outcomes. The
+       ``presetn``, it ends with ``apb_pslverr`` at P0 + 2 and has no
+       effect. A release in between gives one of these outcomes. The
        outcome does not depend on the power-up state of the registers. The
        transfer ends within 22 ``clk`` periods and 17 ``pclk`` periods
        after the later of P0 and the release of ``rst_n`` (Danderyd-NPML
        Specification, section 7.2).
 
 The ``clk`` reset lasts from the second or third ``clk`` edge after ``rst_n``
-falls until the slave has acknowledged it and the synchronizer has released,
-at the earliest nine ``clk`` edges and five P edges after ``rst_n`` rises.
+falls until the slave has acknowledged it and the synchronizer has released
+(Danderyd-NPML Specification, section 7.2).
 Release 1.0 needed a ``pclk`` period of 3 to 14 ``clk`` periods. In it an
 access in flight ended with ``apb_pslverr`` when the watch rose, and the
 ``clk`` reset was held 63 cycles beyond a short pulse so that such an access

@@ -353,10 +353,16 @@ passes a three-flop synchronizer. Once the synchronizer has released, the
 acknowledge is high while the slave sees the down request high and the ready
 flag (below) low. The ``clk`` side drops the down request at the edge at which
 it sees the acknowledge high, and releases its reset at that edge unless its
-synchronizer shows ``rst_n`` asserted again. The acknowledge falls when the
-slave sees the down request low. The down request is never withdrawn before
-its acknowledge, and no reset drops the acknowledge, so every acknowledge
-answers a down request that the slave has seen. A second ``rst_n`` pulse that
+synchronizer shows ``rst_n`` asserted again. At the earliest the down request
+rises at the fifth ``clk`` edge after ``rst_n`` rises, through the two
+synchronizer stages and the two flip-flops that follow them. The acknowledge
+then rises at the fourth ``pclk`` edge after the down request, through three
+synchronizer flops and its own flip-flop, and the reset is released at the
+fourth ``clk`` edge after the acknowledge, so that edge 0 is the fifth
+``clk`` edge after the acknowledge rises. The acknowledge falls when the slave
+sees the down request low. The down request is never withdrawn before its
+acknowledge, and no reset drops the acknowledge, so every acknowledge answers
+a down request that the slave has seen. A second ``rst_n`` pulse that
 comes while a down request is up lets that exchange finish in reset, and its
 own release takes a new exchange.
 
@@ -392,7 +398,7 @@ synchronizer when the next one rises. A request open at a ``pclk`` reset is
 abandoned instead. The slave drops it without a response once it sees the
 acknowledge or the down request high, and serves no access before, except
 that an access other than ID that the watch shows in a ``clk`` reset ends
-with ``apb_pslverr`` in its first access cycle, as at any other time. The APB
+with ``apb_pslverr`` (Danderyd-NPML Interface, section 8). The APB
 master must be reset by ``presetn`` too. It abandons a transfer in progress
 when ``presetn`` falls and starts none before the fourth ``pclk`` edge after
 ``presetn`` rises, because the slave takes its reset only at the second or
@@ -426,7 +432,7 @@ Release of ``rst_n``            First transfer after power-up
 with or before ``presetn``      waits for the exchange that releases the ``clk`` reset, then
                                 completes without error, and the access takes effect
 3 Tp or more after ``presetn``  the watch still shows ``rst_n``, and the transfer ends with
-                                ``apb_pslverr`` three edges after P0 without effect
+                                ``apb_pslverr`` two edges after P0 without effect
 under 3 Tp after ``presetn``    as the first row if the watch has fallen when the slave serves
                                 it, else as the second
 ==============================  ====================================================================
@@ -466,8 +472,8 @@ and raised a request only one edge after the watch fell. This needed a
 ``pclk`` period of 3 to 14 ``clk`` periods. Outside that range a ``rst_n``
 pulse of a few nanoseconds could leave a transfer waiting for good, as was
 seen with ``clk`` at 25 ns. Edge 0 was the 68th ``clk`` edge after ``rst_n``
-rose. In 1.1 it follows the release of the handshake, at the earliest about
-ten ``clk`` edges and five ``pclk`` edges after ``rst_n`` rises.
+rose. In 1.1 it is the ``clk`` edge after the handshake releases the reset,
+at the earliest as given above.
 
 The effect of each reset asserted alone is given below.
 
