@@ -38,6 +38,7 @@ include eco/eco2.mk
 include scripts/eco2_formal.mk
 include scripts/handshake.mk
 include scripts/powerup.mk
+include scripts/sat_clip.mk
 include scripts/power_activity.mk
 include scripts/power_modes.mk
 
