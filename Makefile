@@ -32,6 +32,7 @@ include flow/views.mk
 include scripts/integration.mk
 include scripts/timing.mk
 include eco/eco1.mk
+include eco/eco3.mk
 include eco/eco2_layout.mk
 include eco/eco2_recover.mk
 include eco/eco2.mk
@@ -115,6 +116,7 @@ signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_KEEP) eco2-check-views || status=1; \
 	$(MAKE) --no-print-directory check-mutant-proofs check-mutant-91-scan || status=1; \
 	$(MAKE) --no-print-directory check-layout-digests || status=1; \
+	$(MAKE) --no-print-directory signoff-eco3 SIGNOFF_ECO3_EARLY= || status=1; \
 	exit $$status
 
 # Both handshake proofs need only the patched sources, and the wait bound at
@@ -144,6 +146,48 @@ SIGNOFF_GROUP_eco2-power    = -j2 power-modes check-power-targets POWER_BUILD=$(
                               POWER_SPEF=build/signoff/npml_eco2/parasitics/TT.spef POWER_CPUS=0-8
 
 # ----------------------------------------------------------------------------
+# Sign-off of release 1.1.2
+# ----------------------------------------------------------------------------
+
+# Release 1.1.2 with the layouts that it stands on, its hand-off views, its
+# whole sign-off run, its own checks, the power-up runs and the saturation
+# bench on its sources, and its views in a top. Its patch leaves the
+# handshake's files untouched, so the handshake proof of the 1.1.1 sources
+# covers it; it runs first on CPUs 9 to 14, unless make signoff has run it.
+SIGNOFF_ECO3_EARLY   ?= handshake
+SIGNOFF_ECO3_GROUPS   = eco3-checks eco3-powerup eco3-sat-clip
+SIGNOFF_ECO3_KEEP     = -o $(ECO1)/design.json -o $(ECO1)/src.sum -o $(ECO3)/design.json -o $(ECO3)/src.sum
+SIGNOFF_GROUP_eco3-checks   = eco3-checks CHECK_CPUS=6-8
+SIGNOFF_GROUP_eco3-powerup  = eco3-powerup POWERUP_CPUS=0-5 POWERUP_JOBS=2
+SIGNOFF_GROUP_eco3-sat-clip = eco3-sat-clip eco3-sat-clip-fault CHECK_CPUS=8
+
+.PHONY: signoff-eco3
+signoff-eco3:
+	@status=0; mkdir -p $(SIGNOFF_RUNS); \
+	$(MAKE) --no-print-directory eco1-src eco3-src || exit 1; \
+	$(foreach group,$(SIGNOFF_ECO3_EARLY),( $(MAKE) --no-print-directory $(SIGNOFF_ECO3_KEEP) $(SIGNOFF_GROUP_$(group)) \
+	    > $(SIGNOFF_RUNS)/$(group).log 2>&1; echo $$? > $(SIGNOFF_RUNS)/$(group).status ) & ) \
+	if $(MAKE) --no-print-directory $(SIGNOFF_ECO3_KEEP) layout eco1 eco3 $(ECO3)/frozen.toml; then \
+	    $(MAKE) --no-print-directory $(SIGNOFF_ECO3_KEEP) eco3-handoff || status=1; \
+	    $(SIGNOFF_PIN) signoff run signoff/npml_eco3.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/npml_eco3 \
+	        > $(SIGNOFF_RUNS)/npml_eco3.log 2>&1 & eco3_run=$$!; \
+	    $(foreach group,$(SIGNOFF_ECO3_GROUPS),( $(MAKE) --no-print-directory $(SIGNOFF_ECO3_KEEP) $(SIGNOFF_GROUP_$(group)) \
+	        > $(SIGNOFF_RUNS)/$(group).log 2>&1; echo $$? > $(SIGNOFF_RUNS)/$(group).status ) & ) \
+	    wait $$eco3_run || status=1; \
+	    cat $(SIGNOFF_RUNS)/npml_eco3.log; \
+	    wait; \
+	    for group in $(SIGNOFF_ECO3_EARLY) $(SIGNOFF_ECO3_GROUPS); do \
+	        echo "==== $$group"; cat $(SIGNOFF_RUNS)/$$group.log 2>/dev/null; \
+	        [ "$$(cat $(SIGNOFF_RUNS)/$$group.status 2>/dev/null)" = 0 ] || { echo "FAIL: $$group"; status=1; }; \
+	    done; \
+	    $(MAKE) --no-print-directory $(SIGNOFF_ECO3_KEEP) eco3-check-views || status=1; \
+	    $(MAKE) --no-print-directory check-layout-digests-eco3 || status=1; \
+	else \
+	    echo "FAIL: 1.1.2 layout"; status=1; wait; \
+	fi; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Layout digests
 # ----------------------------------------------------------------------------
 
@@ -152,6 +196,7 @@ SIGNOFF_GROUP_eco2-power    = -j2 power-modes check-power-targets POWER_BUILD=$(
 LAYOUT_DIGESTS ?= runs/layout_digests.txt
 ECO1_FINAL      = build/npml_eco1/final
 ECO2_FINAL      = build/npml_eco2/final
+ECO3_FINAL      = build/npml_eco3/final
 
 .PHONY: check-layout-digests
 check-layout-digests:
@@ -162,3 +207,14 @@ check-layout-digests:
 	    --file npml_eco2.def=$(ECO2_FINAL)/npml.def --file npml_eco2.gds=$(ECO2_FINAL)/npml.gds \
 	    > build/signoff/layout_digests.log; \
 	status=$$?; cat build/signoff/layout_digests.log; exit $$status
+
+# Release 1.1.2 and the two layouts that it stands on
+.PHONY: check-layout-digests-eco3
+check-layout-digests-eco3:
+	@mkdir -p build/signoff
+	@python3 scripts/layout_digest.py --record $(LAYOUT_DIGESTS) \
+	    --file npml.def=$(FINAL)/npml.def --file npml.gds=$(FINAL)/npml.gds \
+	    --file npml_eco1.def=$(ECO1_FINAL)/npml.def --file npml_eco1.gds=$(ECO1_FINAL)/npml.gds \
+	    --file npml_eco3.def=$(ECO3_FINAL)/npml.def --file npml_eco3.gds=$(ECO3_FINAL)/npml.gds \
+	    > build/signoff/layout_digests_eco3.log; \
+	status=$$?; cat build/signoff/layout_digests_eco3.log; exit $$status

@@ -81,7 +81,7 @@ ECO1_BASE      = $(FINAL)/npml.odb
 ECO1_INPUTS    = $(ECO1_PATCH)/edits.tcl $(ECO1_PATCH)/summary.json
 
 # The stage reads the 1.0 database by its path from the ECO's build folder.
-ECO1_ENV       = $(LAYOUT_ENV) BUILD_DIR=$(abspath $(ECO1)) ECO1_PATCH=$(abspath $(ECO1_PATCH)) \
+ECO1_ENV       = $(LAYOUT_ENV) BUILD_DIR=$(abspath $(ECO1)) ECO1_PATCH=$(abspath $(ECO1_PATCH)) ECO_RELEASE=1.1 ECO_LOCK_STANDING=0 ECO_NEAR_TAPS=0 \
                  ECO1_BASE=$(shell realpath -m -s --relative-to=$(abspath $(ECO1)) $(abspath $(ECO1_BASE)))
 
 $(ECO1)/eco1.sum: $(ECO1_INPUTS) FORCE

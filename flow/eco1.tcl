@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------------
-# eco1.tcl : release 1.1 patch on the routed 1.0 layout
+# eco1.tcl : functional patch on a routed layout
 # ----------------------------------------------------------------------------
 
-# The 1.0 database is read from its own build folder and never written.
+# Release 1.1 patches the 1.0 layout and release 1.1.2 the 1.1.1 layout. The
+# database is read from its own build folder and never written.
 set stage_input $::env(ECO1_BASE)
 source $::env(FLOW_DIR)/open.tcl
 
@@ -159,7 +160,7 @@ proc net_pins {block} {
 }
 
 # ----------------------------------------------------------------------------
-# 1.0 layout as read
+# Layout as read
 # ----------------------------------------------------------------------------
 
 set places_before [instance_places $block]
@@ -553,6 +554,64 @@ dict for {chain links} $chains {
 close $report
 
 # ----------------------------------------------------------------------------
+# Taps of buffered nets
+# ----------------------------------------------------------------------------
+
+# The patch connects a new gate to the root of a buffered net, such as the
+# synchronous reset, whose trunk then carries a long wire to it and slows
+# every path through the trunk. With ECO_NEAR_TAPS the gate takes instead the
+# net of the same polarity in that net's buffer tree whose driver lies
+# nearest to it. Release 1.1 was patched without this.
+proc tree_nets {net inverted} {
+    set nets [expr {$inverted ? {} : [list $net]}]
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {![$pin isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [output_of $inst]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set flip [string match INV* [[$inst getMaster] getName]]
+        lappend nets {*}[tree_nets [$output getNet] [expr {$inverted ^ $flip}]]
+    }
+    return $nets
+}
+
+if {$::env(ECO_NEAR_TAPS)} {
+    foreach inst $new_cells {
+        if {[[$inst getMaster] isSequential]} {
+            continue
+        }
+        lassign [center_of $inst] x y
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {![$pin isInputSignal] || $net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            set driver [driver_of $net]
+            if {$driver eq "NULL" || ![dict exists $places_before [$driver getName]]} {
+                continue
+            }
+            set best $net
+            set best_distance [distance_to [output_of $driver] $x $y]
+            foreach other [lrange [tree_nets $net 0] 1 end] {
+                set distance [distance_to [output_of [driver_of $other]] $x $y]
+                if {$distance < $best_distance} {
+                    set best $other
+                    set best_distance $distance
+                }
+            }
+            if {$best ne $net} {
+                puts "eco1: [$inst getName]/[[$pin getMTerm] getName] taps [$best getName] for [$net getName]"
+                move_pin $pin $best
+            }
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Timing repair of the patch
 # ----------------------------------------------------------------------------
 
@@ -581,6 +640,17 @@ dict for {name pins} [net_pins $block] {
     }
 }
 
+# The repair places its buffers at once and may push standing cells aside
+# for them. The 1.1.2 patch locks them until it ends, and 1.1 keeps the
+# repair as it was run, which moved none.
+if {$::env(ECO_LOCK_STANDING)} {
+    foreach inst [$block getInsts] {
+        if {[dict exists $places_before [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
+
 repair_design
 repair_timing -setup -setup_margin $grt_setup_margin {*}$repair_setup_options
 repair_timing -hold -hold_margin $hold_margin {*}$repair_hold_options
@@ -597,9 +667,13 @@ foreach object $held {
 # cells move.
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $places_before $name] &&
-        [lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]} {
+    if {![dict exists $places_before $name]} {
+        continue
+    }
+    if {[lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
+    } else {
+        $inst setPlacementStatus [dict get $status_before $name]
     }
 }
 detailed_placement
@@ -811,7 +885,7 @@ lassign [split_fill $added $places_after $physical] added_logic added_fill
 lassign [split_fill $removed $places_before $physical] removed_logic removed_fill
 
 set report [open $reports/eco1.rpt w]
-puts $report "Release 1.1 patch on $stage_input"
+puts $report "Release $::env(ECO_RELEASE) patch on $stage_input"
 puts $report ""
 foreach {label value} [list "cells added" $added_logic "fill added" $added_fill \
                            "cells removed" $removed_logic "fill removed" $removed_fill \

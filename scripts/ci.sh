@@ -37,18 +37,24 @@ step() {
   echo $? > build/ci/function.status ) &
 function_job=$!
 
-# The same checks of the 1.1 ECO, on its patched copy of the sources. Its
+# The same checks of release 1.1.2, on its patched copy of the sources. Its
 # testbench takes about 14 minutes to compile on one core, so its mutant runs
 # come last and get the cores that the 1.0 checks and the flow leave free.
+( make eco3-src > build/ci/function-eco3.log 2>&1 &&
+  signoff run signoff/npml_eco3.toml -j 12 --only lock,design,bench,coverage,mutants \
+      --out build/signoff/ci-function-eco3 >> build/ci/function-eco3.log 2>&1
+  echo $? > build/ci/function-eco3.status ) &
+function_eco3_job=$!
+
+# The sources of 1.1.1 and 1.2 get the lock and design checks. Their bench,
+# coverage and mutant runs are left to make signoff, as are the gate-level
+# runs of every release.
 ( make eco1-src > build/ci/function-eco1.log 2>&1 &&
-  signoff run signoff/npml_eco1.toml -j 12 --only lock,design,bench,coverage,mutants \
+  signoff run signoff/npml_eco1.toml -j 1 --only lock,design \
       --out build/signoff/ci-function-eco1 >> build/ci/function-eco1.log 2>&1
   echo $? > build/ci/function-eco1.status ) &
 function_eco1_job=$!
 
-# The 1.2 ECO's sources get the lock and design checks. Their bench, coverage
-# and mutant runs, whose testbench compile alone takes 14 minutes, are left to
-# make signoff, as are the gate-level runs of every release.
 ( make eco2-src > build/ci/function-eco2.log 2>&1 &&
   signoff run signoff/npml_eco2.toml -j 1 --only lock,design \
       --out build/signoff/ci-function-eco2 >> build/ci/function-eco2.log 2>&1
@@ -81,11 +87,18 @@ step bench-checks     make check-conditions8 check-counter-wrap check-r5-long ch
 step mutant-proofs    make check-mutant-proofs check-mutant-91-scan
 
 # ----------------------------------------------------------------------------
+# Saturation flag at the field limits, on 1.1.2 and against 1.1.1
+# ----------------------------------------------------------------------------
+
+wait $function_eco1_job $function_eco3_job
+step sat-clip         make eco3-sat-clip eco3-sat-clip-fault CHECK_CPUS=0-7
+
+# ----------------------------------------------------------------------------
 # Function checks, collected
 # ----------------------------------------------------------------------------
 
-wait $function_job $function_eco1_job $function_eco2_job
-for name in function function-eco1 function-eco2; do
+wait $function_job $function_eco2_job
+for name in function function-eco1 function-eco2 function-eco3; do
     log=build/ci/$name.log
     if [ "$(cat build/ci/$name.status 2>/dev/null)" = 0 ] \
        && grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' $log; then
