@@ -59,12 +59,12 @@ ECO3_MINIMUM  ?= 64
 ECO3_CPUS     ?= 8
 
 $(ECO3_PATCH)/patch.sum: eco3-synth $(ECO3_OLD) $(ECO3_OLD_SYNTH) FORCE
-	$(call stamp,$(ECO3_OLD) $(ECO3_OLD_SYNTH) $(ECO3_NEW) scripts/eco_patch.py $(SLOW_LIBS),$(ECO3_VECTORS) $(ECO3_CHECK) $(ECO3_MINIMUM) eco3)
+	$(call stamp,$(ECO3_OLD) $(ECO3_OLD_SYNTH) $(ECO3_NEW) scripts/eco_patch.py $(SLOW_LIBS),$(ECO3_VECTORS) $(ECO3_CHECK) $(ECO3_MINIMUM) eco3 new-register-loads)
 
 $(ECO3_PATCH)/edits.tcl $(ECO3_PATCH)/summary.json &: $(ECO3_PATCH)/patch.sum
 	@taskset -c $(ECO3_CPUS) python3 scripts/eco_patch.py --old $(ECO3_OLD) --old-synth $(ECO3_OLD_SYNTH) \
 	    --new $(ECO3_NEW) --liberty $(SLOW_LIBS) --vectors $(ECO3_VECTORS) --check-vectors $(ECO3_CHECK) \
-	    --minimum-count $(ECO3_MINIMUM) --prefix eco3 \
+	    --minimum-count $(ECO3_MINIMUM) --prefix eco3 --new-register-loads \
 	    --output $(ECO3_PATCH) > /dev/null || { tail -30 $(ECO3_PATCH)/patch.log; exit 1; }
 	@grep -E '^(added|removed|changed endpoints|check) ' $(ECO3_PATCH)/patch.log
 
@@ -116,7 +116,7 @@ eco3: $(ECO3)/12_eco3_vt.odb
 $(ECO3)/frozen.toml: $(ECO3_PATCH)/summary.json $(ECO3)/12_eco3_vt.odb scripts/eco_frozen.py
 	python3 scripts/eco_frozen.py $< --release 1.1.2 --base 1.1.1 --name npml_eco3 \
 	    --start $(ECO1)/final/npml.def --swaps $(ECO3)/reports/eco3_vt/eco3_vt.rpt \
-	    --reason "the 1.1.2 patch adds the clip flags and their gates and deletes no standing cell" > $@.new && mv $@.new $@
+	    --reason "the 1.1.2 patch deletes the old gates of the saturation event that its new cone leaves without loads" > $@.new && mv $@.new $@
 
 .PHONY: eco3-frozen
 eco3-frozen: $(ECO3)/frozen.toml

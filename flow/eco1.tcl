@@ -423,7 +423,14 @@ dict for {name domain} $domain_of {
     set links [dict get $chains $chain]
     set neighbour [lindex $links $index 2]
     set at [expr {$index == [llength $links] - 2 ? $index : $index + 1}]
-    lassign [lindex $links $at] net pin
+    lassign [lindex $links $at] net pin target
+
+    # A link through a repeater enters the flop behind it, because the
+    # repeater may also drive data.
+    if {[$pin getInst] ne $target} {
+        set pin [$target findITerm SI]
+        set net [$pin getNet]
+    }
 
     set output [[$inst findITerm QN] getNet]
     if {$output eq "NULL"} {

@@ -676,6 +676,7 @@ class Patch:
         self.connections = []
         self.reconnections = []
         self.realized = {}
+        self.reach_new = set()
         self.inverted = {}
         self.new_registers = {}
         self.stops = collections.Counter()
@@ -792,12 +793,13 @@ class Patch:
             self.stops["tie"] += 1
             self.realized[net] = self.tie_nets[value]
             return self.realized[net]
-        match = self.lookup(value)
+        matched = net not in self.reach_new
+        match = self.lookup(value) if matched else None
         if match is not None:
             self.stops["equal"] += 1
             self.realized[net] = match
             return match
-        complement = self.lookup(value ^ self.mask)
+        complement = self.lookup(value ^ self.mask) if matched else None
         if complement is not None:
             if complement not in self.inverted:
                 output = self.add_net(value)
@@ -862,6 +864,37 @@ class Patch:
             elif name.rsplit("/", 1)[0] in self.old.registers or name.rsplit("/", 1)[0] not in self.new.registers:
                 sys.exit(f"eco_patch: endpoint {name} is not in the old netlist")
             self.changed.append(name)
+        if self.options.new_register_loads:
+            for name in sorted(self.reads_new_registers()):
+                if name in old_endpoints and name not in self.changed:
+                    self.log(f"changed    {name}, which reads a new register")
+                    self.changed.append(name)
+
+    # Endpoints whose cone in the new netlist reads a new register. Synthesis
+    # keeps a register only for a load that depends on it, but random states
+    # may never show that dependence, for instance through a wide OR. The
+    # nets of those cones are copied and never matched by their values.
+    def reads_new_registers(self):
+        new = self.new
+        netlist = new.netlist
+        library = netlist.library
+        reached = set()
+        for key, name in new.registers.items():
+            if key not in self.old.registers:
+                instance = netlist.instances[name]
+                reached.update(instance.pins[pin] for pin in library[instance.type].outputs if pin in instance.pins)
+        for name in new.logic:
+            instance = netlist.instances[name]
+            cell = library[instance.type]
+            if any(instance.pins.get(pin) in reached for pin in cell.inputs):
+                reached.update(instance.pins[pin] for pin in cell.outputs if pin in instance.pins)
+        self.reach_new = reached
+        readers = set()
+        for endpoint, (where, pin, normalized) in new.endpoints.items():
+            net = netlist.port_nets[pin] if where == "port" else netlist.instances[where].pins.get(pin)
+            if net in reached:
+                readers.add(endpoint)
+        return readers
 
     # A kept cell whose inputs the change moves becomes a cut in both netlists,
     # so that its fanout (the core reset tree) is not taken as changed.
@@ -905,7 +938,7 @@ class Patch:
             old_name = self.old.endpoints[name][0]
             if self.old.register_polarity(old_name) != self.new.register_polarity(where):
                 sys.exit(f"eco_patch: {name} changes register polarity")
-        target = self.resubstitute(name, net) if where != "port" and normalized else None
+        target = self.resubstitute(name, net) if where != "port" and normalized and net not in self.reach_new else None
         if target is None:
             target = self.realize(net)
         self.rewire(name, target)
@@ -1186,6 +1219,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--output", required=True, help="folder of the patch")
     parser.add_argument("--prefix", default="eco1")
+    parser.add_argument("--new-register-loads", action="store_true",
+                        help="take every endpoint that reads a new register as changed")
     parser.add_argument("--vectors", type=int, default=8192)
     parser.add_argument("--check-vectors", type=int, default=16384)
     parser.add_argument("--seed", type=int, default=1)
