@@ -159,7 +159,7 @@ SIGNOFF_ECO3_GROUPS   = eco3-checks eco3-powerup eco3-sat-clip
 SIGNOFF_ECO3_KEEP     = -o $(ECO1)/design.json -o $(ECO1)/src.sum -o $(ECO3)/design.json -o $(ECO3)/src.sum
 SIGNOFF_GROUP_eco3-checks   = eco3-checks CHECK_CPUS=6-8
 SIGNOFF_GROUP_eco3-powerup  = eco3-powerup POWERUP_CPUS=0-5 POWERUP_JOBS=2
-SIGNOFF_GROUP_eco3-sat-clip = eco3-sat-clip eco3-sat-clip-fault CHECK_CPUS=8
+SIGNOFF_GROUP_eco3-sat-clip = eco3-sat-clip eco3-sat-clip-netlist eco3-sat-clip-fault CHECK_CPUS=8
 
 .PHONY: signoff-eco3
 signoff-eco3:

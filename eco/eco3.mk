@@ -147,25 +147,35 @@ eco3-check-views:
 # Saturation flag at the field limits, power-up runs
 # ----------------------------------------------------------------------------
 
-# The saturation bench passes on the 1.1.2 sources and must fail on those of
-# 1.1.1, whose merge clipped a sum of +2^20 to 2^20 - 1.
-.PHONY: eco3-sat-clip eco3-sat-clip-fault eco3-powerup
+# The saturation bench passes on the 1.1.2 sources and final netlist, and
+# must fail on those of 1.1.1, whose merge clipped a sum of +2^20 to
+# 2^20 - 1.
+ECO1_MAKE_SOURCES = $(MAKE) --no-print-directory BUILD=$(ECO1) DESIGN=$(ECO1)/design.json -o $(ECO1)/design.json \
+                    -o $(ECO1)/src.sum -o $(ECO1)/9_route.odb TESTS=$(ECO1_SRC)/tests \
+                    BENCH_MODEL=$(ECO1_SRC)/model/npml_model.sv
+
+SAT_CLIP_FAULT_CHECKS ?= check-sat-clip check-sat-clip-netlist
+
+.PHONY: eco3-sat-clip eco3-sat-clip-netlist eco3-sat-clip-fault eco3-powerup
 eco3-sat-clip: $(ECO3)/design.json
 	@$(ECO3_MAKE) check-sat-clip
 
+eco3-sat-clip-netlist: $(ECO3)/design.json
+	@$(ECO3_MAKE) check-sat-clip-netlist
+
 eco3-sat-clip-fault: $(ECO1)/design.json
-	@if $(MAKE) --no-print-directory BUILD=$(ECO1) DESIGN=$(ECO1)/design.json -o $(ECO1)/design.json \
-	        -o $(ECO1)/src.sum TESTS=$(ECO1_SRC)/tests BENCH_MODEL=$(ECO1_SRC)/model/npml_model.sv check-sat-clip \
-	        > $(ECO3)/sat_clip_fault.log 2>&1; then \
-	    grep '^sat_clip:' $(ECO3)/sat_clip_fault.log; \
-	    echo "FAIL: sat clip fault, the bench passes on the 1.1.1 sources"; exit 1; \
-	elif grep -q '^SAT CLIP FAIL' $(ECO3)/sat_clip_fault.log; then \
-	    grep '^sat_clip: FAIL' $(ECO3)/sat_clip_fault.log; \
-	    echo "PASS: sat clip fault, the bench fails on the 1.1.1 sources"; \
-	else \
-	    tail -5 $(ECO3)/sat_clip_fault.log; \
-	    echo "FAIL: sat clip fault, the bench did not run to its verdict"; exit 1; \
-	fi
+	@status=0; \
+	for check in $(SAT_CLIP_FAULT_CHECKS); do \
+	    log=$(ECO3)/sat_clip_fault_$$check.log; \
+	    if $(ECO1_MAKE_SOURCES) $$check > $$log 2>&1; then \
+	        echo "FAIL: sat clip fault, $$check passes on 1.1.1"; status=1; \
+	    elif grep -q '^sat_clip: FAIL ' $$log && ! grep -q 'missing' $$log; then \
+	        echo "sat clip fault: $$check on 1.1.1 fails $$(grep -c '^sat_clip: FAIL ' $$log) cases"; \
+	    else \
+	        tail -5 $$log; echo "FAIL: sat clip fault, $$check did not run to its verdict"; status=1; \
+	    fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "PASS: sat clip fault, the bench fails on 1.1.1 ($(SAT_CLIP_FAULT_CHECKS))"; exit $$status
 
 # The patch leaves the handshake's files untouched, so the handshake proof of
 # 1.1.1 covers 1.1.2.

@@ -91,7 +91,7 @@ step mutant-proofs    make check-mutant-proofs check-mutant-91-scan
 # ----------------------------------------------------------------------------
 
 wait $function_eco1_job $function_eco3_job
-step sat-clip         make eco3-sat-clip eco3-sat-clip-fault CHECK_CPUS=0-7
+step sat-clip         make eco3-sat-clip eco3-sat-clip-fault SAT_CLIP_FAULT_CHECKS=check-sat-clip CHECK_CPUS=0-7
 
 # ----------------------------------------------------------------------------
 # Function checks, collected
