@@ -151,15 +151,17 @@ SIGNOFF_GROUP_eco2-power    = -j2 power-modes check-power-targets POWER_BUILD=$(
 
 # Release 1.1.2 with the layouts that it stands on, its hand-off views, its
 # whole sign-off run, its own checks, the power-up runs and the saturation
-# bench on its sources, and its views in a top. Its patch leaves the
-# handshake's files untouched, so the handshake proof of the 1.1.1 sources
-# covers it; it runs first on CPUs 9 to 14, unless make signoff has run it.
-SIGNOFF_ECO3_EARLY   ?= handshake
+# bench on its sources and netlist, and its views in a top. Its handshake
+# proof runs first on CPUs 9 to 11, unless make signoff has run that of
+# 1.1.1, whose files the 1.1.2 patch leaves untouched. The sign-off run has
+# CPUs 0 to 8, and the own checks CPUs 12 to 14.
+SIGNOFF_ECO3_EARLY   ?= handshake-eco3
 SIGNOFF_ECO3_GROUPS   = eco3-checks eco3-powerup eco3-sat-clip
 SIGNOFF_ECO3_KEEP     = -o $(ECO1)/design.json -o $(ECO1)/src.sum -o $(ECO3)/design.json -o $(ECO3)/src.sum
-SIGNOFF_GROUP_eco3-checks   = eco3-checks CHECK_CPUS=6-8
-SIGNOFF_GROUP_eco3-powerup  = eco3-powerup POWERUP_CPUS=0-5 POWERUP_JOBS=2
-SIGNOFF_GROUP_eco3-sat-clip = eco3-sat-clip eco3-sat-clip-netlist eco3-sat-clip-fault CHECK_CPUS=8
+SIGNOFF_GROUP_handshake-eco3 = -j3 eco3-handshake-proof HANDSHAKE_CPUS=9-11
+SIGNOFF_GROUP_eco3-checks   = eco3-checks CHECK_CPUS=12-13
+SIGNOFF_GROUP_eco3-powerup  = eco3-powerup POWERUP_CPUS=12-14 POWERUP_JOBS=2
+SIGNOFF_GROUP_eco3-sat-clip = eco3-sat-clip eco3-sat-clip-netlist eco3-sat-clip-fault CHECK_CPUS=14
 
 .PHONY: signoff-eco3
 signoff-eco3:

@@ -177,8 +177,17 @@ eco3-sat-clip-fault: $(ECO1)/design.json
 	done; \
 	[ $$status -eq 0 ] && echo "PASS: sat clip fault, the bench fails on 1.1.1 ($(SAT_CLIP_FAULT_CHECKS))"; exit $$status
 
-# The patch leaves the handshake's files untouched, so the handshake proof of
-# 1.1.1 covers 1.1.2.
 eco3-powerup: $(ECO3)/design.json
 	@$(MAKE) --no-print-directory -o $(ECO3)/design.json -o $(ECO3)/src.sum POWERUP_BUILD=$(ECO3) \
 	    check-powerup check-powerup-netlist
+
+# ----------------------------------------------------------------------------
+# Handshake proof on the 1.1.2 sources
+# ----------------------------------------------------------------------------
+
+# The patch leaves the handshake's files untouched, so this proof is that of
+# 1.1.1 on the same files.
+.PHONY: eco3-handshake-proof
+eco3-handshake-proof: $(ECO3)/design.json
+	@$(MAKE) --no-print-directory -o $(ECO3)/design.json -o $(ECO3)/src.sum HANDSHAKE_RTL=$(ECO3_SRC)/rtl \
+	    HANDSHAKE_BUILD=$(ECO3)/formal/handshake check-handshake-proof
