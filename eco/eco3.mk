@@ -191,3 +191,14 @@ eco3-powerup: $(ECO3)/design.json
 eco3-handshake-proof: $(ECO3)/design.json
 	@$(MAKE) --no-print-directory -o $(ECO3)/design.json -o $(ECO3)/src.sum HANDSHAKE_RTL=$(ECO3_SRC)/rtl \
 	    HANDSHAKE_BUILD=$(ECO3)/formal/handshake check-handshake-proof
+
+# ----------------------------------------------------------------------------
+# Picture of the patch
+# ----------------------------------------------------------------------------
+
+.PHONY: eco3-doc-image
+eco3-doc-image:
+	$(call need_files,$(ECO3)/final/npml.gds $(ECO3)/final/npml.def $(ECO3_PATCH)/edits.tcl,eco3 image)
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen $${PYTHON_EXE:-python3} scripts/eco1_image.py --gds $(ECO3)/final/npml.gds \
+	    --def $(ECO3)/final/npml.def --edits $(ECO3_PATCH)/edits.tcl --image doc/images/npml_eco3_patch.png

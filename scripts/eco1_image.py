@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco1_image.py : picture of the ECO layout with the patch's cells marked
+# eco1_image.py : picture of an ECO layout with its patch cells marked
 # ----------------------------------------------------------------------------
 
 import argparse
