@@ -50,5 +50,5 @@ built     = "build/npml_eco3/frozen.toml"
 # reaches, so that mutants of their flags meet a test
 [[extra_bench]]
 top      = "sat_clip_tb"
-files    = ["$build/src/tests/sat_clip_tb.sv"]
+files    = ["$build/src/model/npml_model.sv", "$build/src/tests/sat_clip_tb.sv"]
 plusargs = [""]
