@@ -207,6 +207,7 @@ check-layout-digests:
 	    --file npml.def=$(FINAL)/npml.def --file npml.gds=$(FINAL)/npml.gds \
 	    --file npml_eco1.def=$(ECO1_FINAL)/npml.def --file npml_eco1.gds=$(ECO1_FINAL)/npml.gds \
 	    --file npml_eco2.def=$(ECO2_FINAL)/npml.def --file npml_eco2.gds=$(ECO2_FINAL)/npml.gds \
+	    --file npml_eco3.def=$(ECO3_FINAL)/npml.def --file npml_eco3.gds=$(ECO3_FINAL)/npml.gds \
 	    > build/signoff/layout_digests.log; \
 	status=$$?; cat build/signoff/layout_digests.log; exit $$status
 
@@ -218,5 +219,5 @@ check-layout-digests-eco3:
 	    --file npml.def=$(FINAL)/npml.def --file npml.gds=$(FINAL)/npml.gds \
 	    --file npml_eco1.def=$(ECO1_FINAL)/npml.def --file npml_eco1.gds=$(ECO1_FINAL)/npml.gds \
 	    --file npml_eco3.def=$(ECO3_FINAL)/npml.def --file npml_eco3.gds=$(ECO3_FINAL)/npml.gds \
-	    > build/signoff/layout_digests_eco3.log; \
+	    --skip npml_eco2.def --skip npml_eco2.gds > build/signoff/layout_digests_eco3.log; \
 	status=$$?; cat build/signoff/layout_digests_eco3.log; exit $$status

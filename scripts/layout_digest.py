@@ -66,6 +66,8 @@ def main():
     parser.add_argument("--record", help="digests to compare with, NAME SHA256 CONTENT per line")
     parser.add_argument("--write", help="write the digests as a record to this file")
     parser.add_argument("--title", default="", help="first comment line of the written record")
+    parser.add_argument("--skip", action="append", default=[],
+                        help="NAME of a record entry that this comparison leaves out")
     arguments = parser.parse_args()
 
     record = read_record(arguments.record) if arguments.record else None
@@ -101,6 +103,9 @@ def main():
     if record is not None:
         missing = sorted(set(record) - {item.partition("=")[0] for item in arguments.file})
         for name in missing:
+            if name in arguments.skip:
+                print(f"{name:<14}  not compared: left out by --skip")
+                continue
             print(f"{name:<14}  FAIL: in the record but not given")
             failures += 1
         print("PASS: layout digests" if failures == 0 else f"FAIL: layout digests, {failures} failed")
