@@ -49,6 +49,13 @@ writes from the S6 layout. Figures that
 rest on the SRAMs' typical-only views are estimates (Danderyd-NPML
 Specification, section 11.7).
 
+The chip takes release 1.1.2, whose views ``make eco3-handoff`` writes into
+``handoff/`` of ``build/npml_eco3``. It keeps the outline, the pins, their
+order and the place of every standing cell of 1.0 and 1.1.1, so sections 2
+and 3 hold for it unchanged. Its sign-off run E4-S gives 30.46 mW at the
+workload (1.1.1: 30.43 mW) and static IR drops of 1.27% on VDD and 1.23% on
+VSS, those of section 4.2 (``runs/e4_eco3.rst``, section 5).
+
 
 2  Placement
 ============

@@ -45,6 +45,8 @@ with macros.
    S14     0f1d008   release (8)   +41.8     0       +9.3      --         0     10,487     52,512
    S15     fd1e7b3   release PASS  +41.8     0       +9.3      --         0     10,487     52,512
    E3-S    107b8ef   1.2 FAIL (9)  +41.6     0       +9.9      --         0     10,497     52,568
+   E4-1    b6d6687   1.1.2 (10)    +44.7     0       +9.4      --         --    --         --
+   E4-S    1be1a5a   1.1.2 (11)    +44.8     0       +9.4      --         0     10,496     52,545
    ======= ========= ============= ========= ======= ========= ========== ===== ========== ========
 
 (1) Before hold repair, ideal clocks. (2) Three global-route cell edges over
@@ -70,7 +72,13 @@ in a clean clone exited 0, with every sign-off run, own check, views check,
 proof and digest passed; its figures equal S14. (9) The 1.2 ECO layout,
 signed off with ``signoff/npml_eco2.toml``: FAIL on the goals of adapting
 power, func setup against 1.1.1 and resized cells, and on ``record``, which
-had no row of the configuration yet (``runs/e3_eco2.rst``, section 6).
+had no row of the configuration yet (``runs/e3_eco2.rst``, section 6). (10)
+The third layout of the 1.1.2 ECO: the whole sign-off run was stopped after
+``equiv`` failed on 337 registers, from two faults of the ECO tools
+(``runs/e4_eco3.rst``, section 4). (11) The 1.1.2 layout, signed off with
+``signoff/npml_eco3.toml`` and ``--record``: 28 checks passed, goals 12 of
+12, and coverage and mutants ended in error on the build of the extra bench;
+run E4-CM gives them after the fix.
 
 Runs that checked function or analysis and made no layout are listed below.
 
@@ -136,8 +144,11 @@ Runs that checked function or analysis and made no layout are listed below.
   which the targets of 1.2 were derived (P2).
 * ``e3_eco2.rst``: release 1.2, its clock gates, gate stage, recovery and
   the sign-off run E3-S of its layout (E3).
-* ``history.rst``: the releases up to 1.1.1 and the items that each closed
-  and left open.
+* ``e4_eco3.rst``: release 1.1.2, the saturation flag as an ECO on the
+  1.1.1 layout: the fault, its fix and bench, the ECO stage, its tool
+  faults and threshold swaps, and the sign-off runs (E4).
+* ``history.rst``: the releases and the items that each closed and left
+  open.
 
 3 RTL freeze
 ============

@@ -7,8 +7,22 @@
 npml releases and history
 =========================
 
-1 Releases 1.0 to 1.1.1
+1 Releases 1.0 to 1.1.2
 =======================
+
+Release 1.1.2 is release 1.1.1 with the saturation flag mended: a merged
+sum of +2^20 or more, clipped to 2^20 - 1 before the row and target adders,
+left a field or target tap at -2^19 in range without an overflow, so
+``STATUS.SAT`` stayed clear (Danderyd-NPML Specification, section 2.5;
+Danderyd-NPML Interface, section 5.6). The merge now flags each sum clipped
+at the top, and the coefficient file raises the saturation event on it. It
+is an ECO on the routed 1.1.1 database made as 1.1 was: ``eco/eco3/rtl.patch``
+applies after ``eco/eco1/``, and ``make eco3`` patches the 1.1.1 layout with
+the patch stage of 1.1 and then swaps the thresholds of five cells, so that
+no timing is lost against 1.1.1. Its sign-off configuration is
+``signoff/npml_eco3.toml``, and ``make signoff-eco3`` signs it off with the
+layouts it stands on. The record is ``runs/e4_eco3.rst``. Release 1.1.2 is
+commit @RELEASE@, signed off by @RUN@.
 
 Release 1.1.1 is
 release 1.1 with the fix R32 of the Danderyd-NPML Design Review: with

@@ -59,3 +59,24 @@ npml_eco2,setup_slack_ns,0.041637
 npml_eco2,synth_cells,46517
 npml_eco2,timed_endpoints,22284
 npml_eco2,wire_length_um,429338
+npml_eco3,bench_adapt_gsps,4
+npml_eco3,bench_cycles,20582
+npml_eco3,bench_max_wait_edges,11
+npml_eco3,bench_pclk_ratio,10
+npml_eco3,bench_powerup_wait_edges,0
+npml_eco3,bench_update_latency_cycles,10
+npml_eco3,bench_workload_end_ns,20568.5
+npml_eco3,bench_workload_start_ns,568.5
+npml_eco3,cell_area_um2,7405.94
+npml_eco3,core_area_um2,18181.3
+npml_eco3,die_area_um2,18777
+npml_eco3,excepted_endpoints,14624
+npml_eco3,exceptions,10
+npml_eco3,hold_slack_ns,0.009352
+npml_eco3,max_delays_ns,1
+npml_eco3,period_ns,1
+npml_eco3,power_mw,30.4588
+npml_eco3,setup_slack_ns,0.044828
+npml_eco3,synth_cells,46378
+npml_eco3,timed_endpoints,22320
+npml_eco3,wire_length_um,430061
