@@ -21,8 +21,8 @@ applies after ``eco/eco1/``, and ``make eco3`` patches the 1.1.1 layout with
 the patch stage of 1.1 and then swaps the thresholds of five cells, so that
 no timing is lost against 1.1.1. Its sign-off configuration is
 ``signoff/npml_eco3.toml``, and ``make signoff-eco3`` signs it off with the
-layouts it stands on. The record is ``runs/e4_eco3.rst``. Release 1.1.2 is
-commit @RELEASE@, signed off by @RUN@.
+layouts it stands on. The record is ``runs/e4_eco3.rst``, which gives the
+commit of release 1.1.2 with its release run S16.
 
 Release 1.1.1 is
 release 1.1 with the fix R32 of the Danderyd-NPML Design Review: with
