@@ -47,6 +47,7 @@ with macros.
    E3-S    107b8ef   1.2 FAIL (9)  +41.6     0       +9.9      --         0     10,497     52,568
    E4-1    b6d6687   1.1.2 (10)    +44.7     0       +9.4      --         --    --         --
    E4-S    1be1a5a   1.1.2 (11)    +44.8     0       +9.4      --         0     10,496     52,545
+   S16     2d741fe   release PASS  +44.8     0       +9.4      --         0     10,496     52,545
    ======= ========= ============= ========= ======= ========= ========== ===== ========== ========
 
 (1) Before hold repair, ideal clocks. (2) Three global-route cell edges over
@@ -77,8 +78,10 @@ The third layout of the 1.1.2 ECO: the whole sign-off run was stopped after
 ``equiv`` failed on 337 registers, from two faults of the ECO tools
 (``runs/e4_eco3.rst``, section 4). (11) The 1.1.2 layout, signed off with
 ``signoff/npml_eco3.toml`` and ``--record``: 28 checks passed, goals 12 of
-12, and coverage and mutants ended in error on the build of the extra bench;
-run E4-CM gives them after the fix.
+12, and coverage and mutants ended in error on the build of the extra bench,
+which CI ran after the fix. S16 is the release run of 1.1.2, ``make
+signoff-eco3 SIGNOFF_FLAGS=--release`` in a clean clone: every step passed,
+with the figures of E4-S.
 
 Runs that checked function or analysis and made no layout are listed below.
 

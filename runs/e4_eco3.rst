@@ -158,10 +158,13 @@ extra bench lacked the model, so coverage and mutants did not run::
            build/npml_eco3/src/tests/sat_clip_tb.sv:88:3: Cannot find file
            containing module: 'npml_model'
 
-The extra bench now names the model (commit eb036af), and run E4-CM
-(``--only coverage,mutants --record``) gives those checks. Before E4-S, a
-whole run of layout 3 (E4-1, commit b6d6687) was stopped after its
-``equiv`` failure (section 4).
+The extra bench now names the model (commit eb036af). A run of those two
+checks alone on the same layout (E4-CM) was stopped to leave its cores to
+the release run, and CI on a clean clone of eb036af ran them with the extra
+bench: lines 470 of 470 and branches 217 of 217, mutants 30 of 30 and 18 of
+20 in control logic (the survivors 91 and 95 of 1.1.1; no mutant was drawn
+in the patched code). Before E4-S, a whole run of layout 3 (E4-1, commit
+b6d6687) was stopped after its ``equiv`` failure (section 4).
 
 .. table:: Sign-off figures, 1.1.1 against 1.1.2
 
@@ -197,12 +200,52 @@ Beside the sign-off, on the same layout:
   pins and the history SRAM's clock without a listed reason), as on 1.1.1.
 * ``make eco3-sat-clip eco3-sat-clip-netlist eco3-sat-clip-fault``: section 3.
 
-6 What was not run
-==================
+6 Release run S16
+=================
 
-* The handshake proof was not run on the 1.1.2 sources before the release
-  run, because the patch leaves its five files untouched; the release run's
-  ``make signoff-eco3`` runs it on the 1.1.2 copy.
+Release 1.1.2 is commit 2d741fe. Its release run S16 was ``make
+signoff-eco3 SIGNOFF_FLAGS=--release`` in a clean clone of that commit, with
+an empty build folder under ``/var/cache``, an empty HOME and ``env -i`` with
+PATH, FLOW_HOME, PDK_ROOT and QT_QPA_PLATFORM. It exited 0 after 65 minutes,
+while CI ran on other cores for its first half.
+
+::
+
+   SIGNOFF PASS npml_eco3: 31 passed; not applicable: antenna, levels, faults
+   PASS  record       23 of 23 items passed
+   PASS  goals        12 of 12 items passed
+   PASS: handshake proof
+   PASS: layout digests
+
+.. table:: Release run S16
+
+   =========================================  =========================================
+   Step                                       Result
+   =========================================  =========================================
+   layouts 1.0, 1.1.1, 1.1.2                  final DEFs byte-identical to the record
+                                              (``50774897...``, ``dfb0705c...``,
+                                              ``1020d0e8...``), GDS equal with dates
+                                              cleared
+   sign-off of 1.1.2 with the release bars    PASS, figures of E4-S (section 5)
+   own checks of 1.1.2                        9 of 9 passed (scan 5,154 flops on 16
+                                              chains, utilization 57.7%, SLVT 13.6%,
+                                              RVT 68.0%, R5 seeds 4 to 8 and fault)
+   power-up runs                              60 RTL and 27 netlist runs passed
+   saturation bench                           21 of 21 on sources and netlist; the
+                                              four cases fail on both views of 1.1.1
+   handshake proof on the 1.1.2 sources       safety 297 s, test-mode safety 347 s,
+                                              both mutations fail as due, covers
+                                              reached, wait bound 1:1 276 s, 1:3
+                                              3,333 s, 3:1 231 s
+   views in a top                             passed
+   =========================================  =========================================
+
+CI on a clean clone of eb036af, whose later commits change records, the
+layout digests' comparison and the README, passed 11 steps with 0 failed in
+about 32 minutes, beside the release run.
+
+7 What was not run
+==================
 * ``make signoff`` as a whole (four layouts) was not run. It still fails on
   the open goals of 1.2.
 * The patch tool's own check compares 6,154 endpoints over 131,072 random

@@ -21,8 +21,13 @@ applies after ``eco/eco1/``, and ``make eco3`` patches the 1.1.1 layout with
 the patch stage of 1.1 and then swaps the thresholds of five cells, so that
 no timing is lost against 1.1.1. Its sign-off configuration is
 ``signoff/npml_eco3.toml``, and ``make signoff-eco3`` signs it off with the
-layouts it stands on. The record is ``runs/e4_eco3.rst``, which gives the
-commit of release 1.1.2 with its release run S16.
+layouts it stands on. The record is ``runs/e4_eco3.rst``. Release 1.1.2 is
+commit 2d741fe, signed off by its release run S16, ``make signoff-eco3
+SIGNOFF_FLAGS=--release`` in a clean clone of that commit with an empty build
+folder and an empty HOME: SIGNOFF PASS with 31 checks, record 23 of 23 and
+goals 12 of 12, every own check, the power-up runs, the saturation bench and
+its fault, the handshake proof, the views check and the layout digests
+passed. Later commits change records and the README only.
 
 Release 1.1.1 is
 release 1.1 with the fix R32 of the Danderyd-NPML Design Review: with

@@ -25,7 +25,7 @@ keep (`make doc-images`).
 | Release | Commit | Run | What changed | Chip |
 |---|---|---|---|---|
 | 1.2 | not released | E3-S of 107b8ef (sign-off OPEN) | clock gates on the SRAMs, on idle registers and on the merge write ports while `ADAPT_EN` is clear, as an ECO on the routed 1.1.1 layout; function unchanged; lacks the 1.1.2 fix | no, open items |
-| 1.1.2 | the commit of run S16 | E4-S; release run S16 | `STATUS.SAT` set when a merged sum of +2^20 or more saturates a field or target tap from -2^19, as an ECO on the routed 1.1.1 layout | yes |
+| 1.1.2 | 2d741fe | S16 | `STATUS.SAT` set when a merged sum of +2^20 or more saturates a field or target tap from -2^19, as an ECO on the routed 1.1.1 layout | yes |
 | 1.1.1 | fd1e7b3 | S15 | fix R32 of the first transfer after power-up | no |
 | 1.1 | 8298f72 | S11 | reset handshake for any clock ratio from 1/8 to 64 | no |
 | 1.0 | 9a57cd7 | S9 | first release, clock ratio 3 to 14 | no |
@@ -39,8 +39,12 @@ records in `runs/`.
 ## Targets and results
 
 The table gives the specification's targets against release 1.1.2, the
-release that the chip takes, and 1.1.1 (run S15). The 1.1.2 figures come
-from the whole sign-off run E4-S of the layout of commit 1be1a5a, with coverage and mutants from run E4-CM, the own checks and the power runs of the same layout (`runs/e4_eco3.rst`).
+release that the chip takes, and 1.1.1 (run S15). Release 1.1.2 is commit
+2d741fe, signed off by its release run S16 (`make signoff-eco3
+SIGNOFF_FLAGS=--release` from a clean checkout: SIGNOFF PASS, every own
+check, the handshake proof, the views check and the layout digests passed).
+The 1.1.2 figures come from S16 and from the power runs of the same layout
+(`runs/e4_eco3.rst`).
 
 | Target | Specification | 1.1.2 | 1.1.1 (S15) | Status (1.1.2) |
 |---|---|---|---|---|
@@ -70,11 +74,6 @@ drop) are estimates.
 
 ## Open items
 
-- Release 1.1.2 stands on the whole sign-off run E4-S, whose coverage and
-  mutant checks ended in error on the build of the extra bench (fixed, run
-  E4-CM), and on the release run S16 of `make signoff-eco3
-  SIGNOFF_FLAGS=--release` from a clean checkout of this commit, whose
-  outcome is recorded in `runs/e4_eco3.rst` after it ends.
 - `make signoff` as a whole, four layouts, has not been run, and fails on
   the open goals of 1.2.
 - Release 1.2 is not released. It is built on 1.1.1 and lacks the 1.1.2
